@@ -2,6 +2,8 @@
 
 module rob_bank (
   input  logic        clk,
+  // The partition's registered reset, read by the assertion alone
+  input  logic        rst_n_q,
   input  logic        bist_active,
 
   // refill read
@@ -47,7 +49,16 @@ module rob_bank (
     .wclk      (clk)
   );
 
+  // Assertions start at the first reset
+  // Before a reset has acted, a simulation from a random start holds any state. The flag serves
+  // the assertions alone, so synthesis, which drops them, removes it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) checks_armed <= 1'b1;
+  end
+
   // A read and a write of one row in one cycle return undefined data
-  assert property (@(posedge clk) !(ram_ren && ram_wen && ram_raddr == ram_waddr));
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) !(ram_ren && ram_wen && ram_raddr == ram_waddr));
 
 endmodule

@@ -268,6 +268,7 @@ module rob_cluster
   // Entry banks
   rob_bank u_bank0 (
     .clk         (clk),
+    .rst_n_q     (rst_n_q),
     .bist_active (bist_active),
     .ren         (read_enable[0]),
     .raddr       (read_row[0*ROW_WIDTH +: ROW_WIDTH]),
@@ -284,6 +285,7 @@ module rob_cluster
 
   rob_bank u_bank1 (
     .clk         (clk),
+    .rst_n_q     (rst_n_q),
     .bist_active (bist_active),
     .ren         (read_enable[1]),
     .raddr       (read_row[1*ROW_WIDTH +: ROW_WIDTH]),
@@ -300,6 +302,7 @@ module rob_cluster
 
   rob_bank u_bank2 (
     .clk         (clk),
+    .rst_n_q     (rst_n_q),
     .bist_active (bist_active),
     .ren         (read_enable[2]),
     .raddr       (read_row[2*ROW_WIDTH +: ROW_WIDTH]),
@@ -316,6 +319,7 @@ module rob_cluster
 
   rob_bank u_bank3 (
     .clk         (clk),
+    .rst_n_q     (rst_n_q),
     .bist_active (bist_active),
     .ren         (read_enable[3]),
     .raddr       (read_row[3*ROW_WIDTH +: ROW_WIDTH]),
@@ -333,11 +337,20 @@ module rob_cluster
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
 
+  // Assertions start at the first reset
+  // Before a reset has acted, a simulation from a random start holds any state. The flag serves
+  // the assertions alone, so synthesis, which drops them, removes it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) checks_armed <= 1'b1;
+  end
+
   // Every valid window slot agrees with the status array
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_window_check
     logic [INDEX_WIDTH-1:0] index;
     assign index = INDEX_WIDTH'(pointer_add(head_pointer, POINTER_WIDTH'(slot), QUEUE_SIZE));
-    assert property (@(posedge clk) disable iff (!rst_n_q)
+    assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !slot_valid[slot] || (entry_valid[index]
                             && slot_done[slot] == entry_done[index]
                             && slot_exc[slot] == entry_exc[index]
@@ -346,11 +359,11 @@ module rob_cluster
   end
 
   // Write no lane in the cycle after a rollback, while the write selects are stale
-  assert property (@(posedge clk) disable iff (!rst_n_q) !(flush_done_q && |write_enable));
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) !(flush_done_q && |write_enable));
 
   // Lanes that arrive in a flush cycle must hold no entry younger than the boundary
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!rst_n_q)
+    assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !(flush_valid && disp_valid[lane]) || !seq_younger(disp_entry[lane*ENTRY_WIDTH +: SEQ_WIDTH], flush_seq));
   end
 

@@ -123,11 +123,20 @@ module rob_cluster_dispatch
 
   assign tail_pointer = tail_q;
 
+  // Assertions start at the first reset
+  // Before a reset has acted, a simulation from a random start holds any state. The flag serves
+  // the assertions alone, so synthesis, which drops them, removes it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) checks_armed <= 1'b1;
+  end
+
   // Keep the copies equal to the tail's bank and rows
-  assert property (@(posedge clk) disable iff (!rst_n_q) tail_bank_q == BANKS'(1) << tail_q[1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) tail_bank_q == BANKS'(1) << tail_q[1:0]);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_select_check
-    assert property (@(posedge clk) disable iff (!rst_n_q)
+    assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !write_enable[bank] || write_select_q[bank*ROWS +: ROWS] == ROWS'(1) << write_row[bank*ROW_WIDTH +: ROW_WIDTH]);
   end
 

@@ -125,6 +125,15 @@ module rob_cluster_refill
   assign inflight = inflight_q;
   assign inflight_select = inflight_select_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n_q) unread <= POINTER_WIDTH'(ENTRIES));
+  // Assertions start at the first reset
+  // Before a reset has acted, a simulation from a random start holds any state. The flag serves
+  // the assertions alone, so synthesis, which drops them, removes it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) unread <= POINTER_WIDTH'(ENTRIES));
 
 endmodule

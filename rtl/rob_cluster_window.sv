@@ -327,19 +327,28 @@ module rob_cluster_window
   assign slot_done = done_at;
   assign slot_exc = exc_at;
 
+  // Assertions start at the first reset
+  // Before a reset has acted, a simulation from a random start holds any state. The flag serves
+  // the assertions alone, so synthesis, which drops them, removes it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) checks_armed <= 1'b1;
+  end
+
   // Retire only valid heads, done and without exception
   for (genvar head = 0; head < HEADS; head++) begin : g_retire_check
-    assert property (@(posedge clk) disable iff (!rst_n_q)
+    assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !ret_heads[head] || (valid_q[head] && done_q[head] && !exc_q[head]));
   end
 
   // Retire heads from head 0 without a gap
-  assert property (@(posedge clk) disable iff (!rst_n_q) (ret_heads & (ret_heads + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) (ret_heads & (ret_heads + 1'b1)) == '0);
 
   // Keep the bank copy equal to the head's bank
-  assert property (@(posedge clk) disable iff (!rst_n_q) head_bank_q == BANKS'(1) << head_q[1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) head_bank_q == BANKS'(1) << head_q[1:0]);
 
   // Keep the window contiguous from slot 0
-  assert property (@(posedge clk) disable iff (!rst_n_q) (valid_q & (valid_q + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed) (valid_q & (valid_q + 1'b1)) == '0);
 
 endmodule

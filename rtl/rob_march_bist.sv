@@ -136,7 +136,16 @@ module rob_march_bist #(
   assign done = done_q;
   assign fail = fail_q;
 
+  // Assertions start at the first reset
+  // Before a reset has acted, a simulation from a random start holds any state. The flag serves
+  // the assertions alone, so synthesis, which drops them, removes it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // Never read and write one row in one cycle
-  assert property (@(posedge clk) !(ren && wen && raddr == waddr));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(ren && wen && raddr == waddr));
 
 endmodule
