@@ -18,9 +18,18 @@ cts-top: $(TOP_CTS_DEPS)
 	  --out $(TOP_RUN_DIR)/cts.odb $(TOP_RUN_DIR)/cts_report.txt \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/cts.tcl
 
-route-top: cts-top
+# Hold repair in the shift mode, whose reset removal the functional constraints leave unchecked
+TOP_SHIFT_SDC ?= constraints/rob_top.shift.sdc
+
+hold-test-top: cts-top
+	@$(TOP_STAGE) hold-test-top $(TOP_RUN_DIR)/hold_test.stamp \
+	  --in flow/top/hold_test.tcl $(TOP_BACKEND_VIEWS) $(TOP_SHIFT_SDC) $(TOP_RUN_DIR)/cts.odb \
+	  --out $(TOP_RUN_DIR)/hold_test.odb $(TOP_RUN_DIR)/hold_test_report.txt \
+	  -- $(TOP_BACKEND_ENV) SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/top/hold_test.tcl
+
+route-top: hold-test-top
 	@$(TOP_STAGE) route-top $(TOP_RUN_DIR)/route.stamp \
-	  --in flow/top/route.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/cts.odb \
+	  --in flow/top/route.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/hold_test.odb \
 	  --out $(TOP_RUN_DIR)/route.odb $(TOP_RUN_DIR)/route_report.txt \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/route.tcl
 
@@ -32,4 +41,4 @@ final-top: route-top
 
 top: final-top
 
-.PHONY: cts-top route-top final-top top
+.PHONY: cts-top hold-test-top route-top final-top top

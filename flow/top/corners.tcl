@@ -21,6 +21,8 @@ proc top_read_design {odb} {
   }
   source $::kit_platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
+  # The placement stage's padding, which the detailed placer keeps in no database
+  set_placement_padding -global -left 1 -right 1
 }
 
 # Read the SDC once the tree is built

@@ -258,6 +258,14 @@ set handle [open $out_dir/cts_before_repair.txt w]
 report_corners cts $handle
 close $handle
 
+# Repair slew, capacitance and fanout on the signal nets
+# The tree and the balancing moved cells, and no repair followed them: T8's sign-off found 12 pins
+# over their capacitance limit. scan_en is released as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Free the RVT delay cells for hold repair
 # Most hold misses are the north input ports' paths to their registers (min delay 0), and the
 # kit's delay cells take about half as many cells as buffer chains there, where routing is tight.

@@ -109,6 +109,12 @@ if {[worst_slack -max] < 0} {
   set_dont_use $slvt_cells
 }
 
+# Keep a site free on each side of every cell
+# The detailed router's first pass on the top (run T9) left 12,156 end-of-line keep-outs on M2 and
+# 7,858 shorts on M3 among 48,693 violations, where abutting cells share pin access; the rows are
+# about a fifth full, and global placement already counts the same padding.
+set_placement_padding -global -left 1 -right 1
+
 puts "place: legalizing"
 detailed_placement
 check_placement -verbose

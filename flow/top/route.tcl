@@ -7,8 +7,8 @@ set stage_start [clock seconds]
 
 proc elapsed {} { return [expr {[clock seconds] - $::stage_start}] }
 
-puts "route: reading $out_dir/cts.odb"
-top_read_design $out_dir/cts.odb
+puts "route: reading $out_dir/hold_test.odb"
+top_read_design $out_dir/hold_test.odb
 top_read_sdc_propagated
 set_dont_use $kit_dont_use
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
@@ -38,7 +38,8 @@ write_db $out_dir/route_global.odb
 # Setup misses stay for the routed database. Repairs here reroute every changed net incrementally,
 # and after a full setup repair the incremental router stopped on GRT-0183 (heap underflow in maze
 # routing); routing every net again then undid the gain. The few hold misses route cleanly.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -max_utilization 80
+# The margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot registers.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
 global_route -start_incremental
 global_connect
 detailed_placement

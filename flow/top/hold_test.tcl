@@ -1,0 +1,72 @@
+# Top hold repair in the scan shift mode
+#
+# The flow repairs on the functional constraints, where rst_n is asynchronous and has no hold
+# check. In shift and capture the tester drives rst_n against the clock, and the make signoff run
+# on T8's layout read removal at u_reset_sync -58.6 ps (shift) and -35.1 ps (capture) at SS.
+# This session reads the tree with the shift constraints alone and repairs hold there; the
+# capture mode's check on the same path was 23.5 ps less short in that run. Setup is not
+# repaired here: the functional stages own it.
+
+source $::env(FLOW_DIR)/top/corners.tcl
+set out_dir $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+puts "hold_test: reading $out_dir/cts.odb with $::env(SDC)"
+top_read_design $out_dir/cts.odb
+top_read_sdc_propagated
+set_dont_use $kit_dont_use
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+estimate_parasitics -placement
+
+set report_file $out_dir/hold_test_report.txt
+set report [open $report_file w]
+puts $report "# hold in shift mode, before and after repair"
+report_corners "hold_test, before" $report
+close $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report_file
+
+# Repair the asynchronous pins' removal alone
+# On a trial run (the partition's views written from its unrouted tree), shift hold also missed at
+# about 2,000 data pins at FF, by up to 43.6 ps, and a repair of every hold check here stopped at
+# its buffer limit (RSZ-0060) after 2,023 buffers. Those checks are left out of this session
+# and to sign-off, which judges every mode; only the removal checks at the reset synchronizers
+# are repaired. The margin is 20 ps, for the global and detailed routes that follow.
+# all_registers -data_pins holds the asynchronous pins too, so the synchronizers' are taken out
+set other_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![string match u_reset_sync.* [get_full_name $pin]]} { lappend other_pins $pin }
+}
+puts "hold_test: hold left unchecked at [llength $other_pins] register pins"
+set_false_path -hold -to $other_pins
+set_false_path -hold -to [all_outputs]
+foreach master {rob_cluster fakeregfile_64x64} {
+  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == input"]
+}
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 20 -max_buffer_percent 1 -max_utilization 80
+set_dont_use $delay_cells
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report [open $report_file a]
+puts $report ""
+puts $report "# removal alone, after repair"
+report_corners "hold_test, after" $report
+close $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report_file
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_file
+
+# A removal miss left in shift is reported and left to sign-off, which judges every mode
+foreach corner $top_corners {
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  if {$hold < 0} { puts [format "hold_test: WARNING hold slack %.1f ps at %s in shift after repair" $hold $corner] }
+}
+
+write_db $out_dir/hold_test.odb
+puts "hold_test: wrote $out_dir/hold_test.odb"
