@@ -299,3 +299,14 @@ both levels, line and branch coverage are 100% at both levels
 (``signoff run --only coverage``), and 28 of 30 mutants are caught at the
 top. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, named in its commit message.
+
+Changes since the freeze:
+
+* Commit f299d63 (a failing test: gate-level simulation of the top, which
+  models each partition by its RTL from random and all-ones starts, stopped
+  every run on the first clock edge at the tail-bank assertion in
+  ``rob_cluster_dispatch.sv``). The partition's assertions and the BIST
+  engine's now start at the first reset, through a flag that only the
+  assertions read; ``rob_bank`` takes the partition's registered reset for
+  its assertion. No logic changed, but synthesis maps the partition
+  differently with it, so the partition's layout was built again.
