@@ -14,6 +14,17 @@ set_dont_use $kit_dont_use
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
+# Take the tree's non-default rules off
+# clock_tree_synthesis gives the root nets double spacing. With them, the incremental router
+# stopped on GRT-0183 (heap underflow in maze routing) after a setup repair here in an earlier
+# version of this stage; a trial on the new floorplan without them repaired setup at global route
+# and rerouted incrementally without a stop.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL; incr ndr_nets }
+}
+puts "route: $ndr_nets nets lose the tree's non-default rule"
+
 # Global route
 # M2 and M3 carry most pin access next to the rails, so they are derated most. The overflow
 # left after a bounded number of rounds is reported and handed to the detailed router, which
@@ -34,13 +45,17 @@ foreach corner $top_corners {
 }
 write_db $out_dir/route_global.odb
 
-# Repair hold on global-route parasitics
-# Setup misses stay for the routed database. Repairs here reroute every changed net incrementally,
-# and after a full setup repair the incremental router stopped on GRT-0183 (heap underflow in maze
-# routing); routing every net again then undid the gain. The few hold misses route cleanly.
-# The margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot registers.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
+# Repair setup, then hold, on global-route parasitics
+# The placement estimate misses the detours of the real routes: on the trial the worst setup
+# slack fell from -67.5 ps after the tree to -161.5 ps here, and this repair took it to -42.0 ps
+# in three minutes. Only LVT and RVT are used, as before the tree's SLVT round.
+# The hold margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot
+# registers.
 global_route -start_incremental
+puts "route: repairing setup at global route"
+repair_timing -setup -max_passes 10 -repair_tns 50 -max_utilization 80
+puts "route: repairing hold at global route"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
 global_connect
 detailed_placement
 check_placement -verbose
@@ -55,9 +70,9 @@ if {[catch {global_route -end_incremental -allow_congestion \
 }
 estimate_parasitics -global_routing
 set handle [open $out_dir/route_global.txt a]
-report_corners "route, hold repaired" $handle
+report_corners "route, repaired" $handle
 close $handle
-puts "route: hold repair at global route done at [elapsed] s"
+puts "route: repair at global route done at [elapsed] s"
 
 # Check antennas
 # The ASAP7 technology LEF states no antenna rule and the kit has no diode, so the count is
