@@ -14,17 +14,6 @@ set_dont_use $kit_dont_use
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
-# Take the tree's non-default rules off
-# clock_tree_synthesis gives the root nets double spacing. With them, the incremental router
-# stopped on GRT-0183 (heap underflow in maze routing) after a setup repair here in an earlier
-# version of this stage; a trial on the new floorplan without them repaired setup at global route
-# and rerouted incrementally without a stop.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL; incr ndr_nets }
-}
-puts "route: $ndr_nets nets lose the tree's non-default rule"
-
 # Global route
 # M2 and M3 carry most pin access next to the rails, so they are derated most. The overflow
 # left after a bounded number of rounds is reported and handed to the detailed router, which
@@ -45,15 +34,20 @@ foreach corner $top_corners {
 }
 write_db $out_dir/route_global.odb
 
-# Repair setup, then hold, on global-route parasitics
-# The placement estimate misses the detours of the real routes: on the trial the worst setup
-# slack fell from -67.5 ps after the tree to -161.5 ps here, and this repair took it to -42.0 ps
-# in three minutes. Only LVT and RVT are used, as before the tree's SLVT round.
+# Repair slew, capacitance and hold on global-route parasitics
+# The placement estimate misses the detours of the real routes. On the first run of this stage
+# on the routed partition's views, SS setup fell to -306.1 ps here (968 endpoints), with 378 ps
+# of slew on a slot register's output among the worst path's stages. A full setup repair inside
+# the incremental global route had printed no progress after 32 minutes there and was stopped
+# (on a trial with 273 failing endpoints it took 3 minutes), so only the electrical repair,
+# which works net by net, and the hold repair run here; setup is left to sign-off.
 # The hold margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot
 # registers.
 global_route -start_incremental
-puts "route: repairing setup at global route"
-repair_timing -setup -max_passes 10 -repair_tns 50 -max_utilization 80
+puts "route: repairing slew and capacitance at global route"
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 puts "route: repairing hold at global route"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
 global_connect
