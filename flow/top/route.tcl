@@ -35,21 +35,22 @@ foreach corner $top_corners {
 write_db $out_dir/route_global.odb
 
 # Repair slew, capacitance and hold on global-route parasitics
-# The placement estimate misses the detours of the real routes. On the first run of this stage
-# on the routed partition's views, SS setup fell to -306.1 ps here (968 endpoints), with 378 ps
-# of slew on a slot register's output among the worst path's stages. A full setup repair inside
-# the incremental global route had printed no progress after 32 minutes there and was stopped
-# (on a trial with 273 failing endpoints it took 3 minutes), so only the electrical repair,
-# which works net by net, and the hold repair run here; setup is left to sign-off.
+# The placement estimate misses the detours of the real routes. On the routed partition's views,
+# SS setup fell to -250.9 ps here (-306.1 ps with the tree's non-default rules taken off), with
+# 378 ps of slew on a slot register's output among the worst path's stages. Repairs inside the
+# incremental global route were too slow there: a setup repair printed no progress in 32
+# minutes, and repair_design none in 10. So, as for hold before, the repairs run on the global
+# routes first and only their changed nets are routed again incrementally; setup is left to
+# sign-off.
 # The hold margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot
 # registers.
-global_route -start_incremental
 puts "route: repairing slew and capacitance at global route"
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "route: repairing hold at global route"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
+global_route -start_incremental
 global_connect
 detailed_placement
 check_placement -verbose
