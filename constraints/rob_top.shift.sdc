@@ -70,10 +70,3 @@ set_input_delay {*}$port_clock -min 0 [get_ports rst_n]
 # synchronizer, so bound them to one clk cycle and skip hold.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
-
-# BIST start into the core
-# In shift both ends run on tck, the TAP's flop off the raw pin and the synchronizer's first stage
-# behind the core tree, so hold would need about 360 ps of delay. That stage holds an unknown
-# value by design, and its only reader, the second stage start_sync_reg, takes its scan input all through
-# shift, so what it captures here is never used.
-set_false_path -hold -from [get_cells start_level_reg] -to [get_cells u_start_sync.meta_reg]

@@ -3,6 +3,7 @@
 # The flow repairs on the functional constraints, where rst_n is asynchronous and has no hold
 # check. In shift and capture the tester drives rst_n against the clock, and the make signoff run
 # on T8's layout read removal at u_reset_sync -58.6 ps (shift) and -35.1 ps (capture) at SS.
+# The shift SDC also checks hold into the BIST start synchronizer's first stage (below).
 # This session reads the tree with the shift constraints alone and repairs hold there; the
 # capture mode's check on the same path was 23.5 ps less short in that run. Setup is not
 # repaired here: the functional stages own it.
@@ -25,16 +26,24 @@ report_corners "hold_test, before" $report
 close $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report_file
 
-# Repair the asynchronous pins' removal alone
+# Repair the reset synchronizers' removal and the BIST start synchronizer's hold alone
 # On a trial run (the partition's views written from its unrouted tree), shift hold also missed at
 # about 2,000 data pins at FF, by up to 43.6 ps, and a repair of every hold check here stopped at
 # its buffer limit (RSZ-0060) after 2,023 buffers. Those checks are left out of this session
 # and to sign-off, which judges every mode; only the removal checks at the reset synchronizers
-# are repaired. The margin is 20 ps, for the global and detailed routes that follow.
-# all_registers -data_pins holds the asynchronous pins too, so the synchronizers' are taken out
+# and the BIST start synchronizer's first stage are repaired. The margin is 20 ps, for the global
+# and detailed routes that follow.
+# all_registers -data_pins holds the asynchronous pins too, so the synchronizers' are taken out.
+# The BIST start synchronizer's first stage is repaired here as well: in shift it and the TAP's
+# start_level_reg both run on tck, the TAP's flop off the raw pin and the stage behind the core
+# tree, so its hold missed by 357.1 ps in T8's sign-off. Its value at the last shift edge reaches
+# start_sync_reg at the first capture pulse, so that miss is repaired rather than excepted.
 set other_pins {}
 foreach pin [all_registers -data_pins] {
-  if {![string match u_reset_sync.* [get_full_name $pin]]} { lappend other_pins $pin }
+  set name [get_full_name $pin]
+  if {![string match u_reset_sync.* $name] && ![string match u_start_sync.meta_reg/* $name]} {
+    lappend other_pins $pin
+  }
 }
 puts "hold_test: hold left unchecked at [llength $other_pins] register pins"
 set_false_path -hold -to $other_pins
