@@ -306,6 +306,48 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 54
      - 48,693 after the first pass; ended twice by the out-of-memory killer, restarted at 20:30
      -
+   * - R3
+     - rob_cluster
+     - ``make cluster`` at commit f299d63 (assertions armed at the first reset,
+       a new netlist), 2026-12-23 22:28 to 23:06, extracted parasitics (R10);
+       TT +15.7, FF +60.4
+     - -71.5
+     - -10,442
+     - 6.1 (FF)
+     - 0
+     - 0
+     - 3,433 (placed)
+   * - X1
+     - rob_cluster
+     - ``make eco-cluster`` on R3's routed database, 6 threads, threshold swaps
+       and sizing (R10); not in the partition's chain
+     - -37.7
+     - -2,690
+     - 8.1 (FF)
+     - 0
+     - 0
+     -
+   * - E3
+     - rob_top
+     - Trial of the committed top flow on views from R3's unrouted tree, 4
+       threads, to global route (R10)
+     - -186.2
+     - -7,235
+     - -1.1 (FF, before repair)
+     - 0
+     - not routed
+     -
+   * - T10
+     - rob_top
+     - ``make top`` at commit c18b70a on R3's views: padding, slew repair
+       after the tree and at global route, shift-mode hold stage; global
+       route 2026-12-24 00:23 (R10)
+     - -276.1
+     - -152,170
+     - 0.0 (FF after repair)
+     - 102
+     - 54,124 after the first pass, 2,222 after the tenth; still routing at this record
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -314,7 +356,8 @@ thermometer), ``r06_first_pass.rst`` (scan, clock trees and routing), ``r07_sign
 (sign-off runs on R2 and the top's routing with R2's views),
 ``r08_top_floorplan.rst`` (the top's congested corner, the new floorplan and
 the checks on T8's final netlists), ``r09_make_signoff.rst`` (the first
-``make signoff`` from a clean checkout).
+``make signoff`` from a clean checkout), ``r10_full_pass.rst`` (assertions
+from the first reset, partition R3 and its ECO trial, top T10).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
 After P8, ``make loop-timing`` times the retire loop through the partition's
