@@ -18,10 +18,10 @@ route-cluster: cts-cluster
 	  --out $(CLUSTER_DIR)/route.odb $(CLUSTER_DIR)/route_report.txt \
 	  -- env SDC=$(CLUSTER_SDC) OUT_DIR=$(CLUSTER_DIR) $(OPENROAD) flow/cluster/route.tcl
 
-# Final database, netlist and DEF, then the GDS
-final-cluster: route-cluster
+# Final database, netlist and DEF from the timing ECO, then the GDS
+final-cluster: eco-cluster
 	@$(STAGE) final-cluster $(CLUSTER_DIR)/final.stamp \
-	  --in flow/cluster/final.tcl $(COMMON_TCL) $(KIT_DIR)/kit.stamp $(CLUSTER_DIR)/route.odb \
+	  --in flow/cluster/final.tcl $(COMMON_TCL) $(KIT_DIR)/kit.stamp $(CLUSTER_DIR)/eco.odb \
 	  --out $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v \
 	  -- env OUT_DIR=$(CLUSTER_DIR) $(OPENROAD) flow/cluster/final.tcl
 	@$(STAGE) gds-cluster $(CLUSTER_DIR)/gds.stamp \

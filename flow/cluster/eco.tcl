@@ -121,6 +121,24 @@ if {[worst_slack -max] < 0} {
   corner_report "after buffering"
 }
 
+# Buffer the last scan chain's output port
+# The stitching drives scan_out[0] from the chain's last flop, with no buffer between
+# (sign-off's port_buffers check on R3).
+set scan_port_net [[$block findBTerm {scan_out[0]}] getNet]
+if {$scan_port_net eq "NULL"} { error "eco: scan_out\[0\] has no net" }
+set scan_port_driver [$scan_port_net getFirstOutput]
+if {$scan_port_driver eq "NULL"} { error "eco: scan_out\[0\] has no driver" }
+if {![string match BUF* [[[$scan_port_driver getInst] getMaster] getName]]} {
+  insert_buffer -net [$scan_port_net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_scan_out_0_buffer -net_name eco_scan_out_0
+  puts "eco: scan_out\[0\] buffered"
+}
+
+# Slew is not repaired here
+# repair_design builds its buffer trees from the global routes, and on R3 it stopped at once on
+# RSZ-0074 (a route restored from the router's guides reaching 1 of 6 pins), as rebuffering does
+# in the setup repair above; the 42 slew pins of R3's sign-off stay open.
+
 # Restore the hold margin
 # The repair target sits 2 ps above the starting FF margin, so that re-extraction of the
 # rerouted nets does not take hold below its start.

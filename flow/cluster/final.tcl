@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 set_thread_count $::env(THREADS)
 
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 # Fill every row
 # The filler takes the threshold implant of its neighbours, so every flavour is offered.
