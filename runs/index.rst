@@ -327,6 +327,17 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 0
      - 0
      -
+   * - R4
+     - rob_cluster
+     - ``make cluster`` at commit 4b99ff4: the timing ECO in the chain on R3's
+       routed database, scan_out[0] buffered, 2026-12-24 03:25 (R10); TT
+       +29.4, FF +60.3
+     - -35.0
+     - -2,585
+     - 8.1 (FF)
+     - 0
+     - 0
+     -
    * - E3
      - rob_top
      - Trial of the committed top flow on views from R3's unrouted tree, 4

@@ -64,13 +64,35 @@ Detailed routing took 1,365 s. ``signoff run signoff/rob_cluster.toml -j 6
 
 Gatesim passed 24 of 24 on the partition's own netlists.
 
-The timing ECO stage that the flow holds but does not yet call
+The timing ECO stage that the flow then held but did not call
 (``make eco-cluster``, ``flow/cluster/eco.tcl``) ran once on R3's routed
-database, 6 threads, in 858 s: threshold swaps on 802 cells, 65 resized, 11
+database (X1), 6 threads, in 858 s: threshold swaps on 802 cells, 65 resized, 11
 added; SS setup -71.5 to -37.7 ps extracted (TNS -10,441.5 to -2,689.6 ps),
-TT and FF met, hold unchanged or better, 3.5% SLVT, no router marker. It is
-not in the partition's chain yet, so R3's views, which the top used, are
-without it.
+TT and FF met, hold unchanged or better, 3.5% SLVT, no router marker. The top's run T10 used R3's views, without it.
+
+Partition: run R4, the ECO in the chain
+---------------------------------------
+
+The ECO stage then joined the partition's chain (commit 4b99ff4):
+``final-cluster`` reads ``eco.odb``, and the ECO also puts a buffer between
+the last scan flop and ``scan_out[0]``. A ``repair_design`` for slew was
+tried in the ECO and stopped at once on RSZ-0074 (a route rebuilt from the
+router's guides reached 1 of 6 pins), so it is not there. ``make cluster``
+ran the ECO on R3's routed database in 730 s: 802 threshold swaps, 65 cells
+resized, 12 added, no router marker; extracted SS setup -71.5 to -35.0 ps
+(TNS -10,441.5 to -2,585.1 ps), TT +29.4 ps, FF +60.3 ps, hold +8.1 ps at
+FF.
+
+``signoff run signoff/rob_cluster.toml -j 7 --record`` on R4: 26 checks
+ran; slack open (SS -36.3 ps in func, capture and bist, 214 of 6,467
+endpoints, every one from ``ret_heads`` into the head slots; the output
+setup miss at ``bist_fail[3]`` is gone), and electrical failed only on the
+pending row that no miss stood under any more: every slew, capacitance and
+port-buffer item passed, the ECO's resizing having taken the slow pins under
+0.32 ns. With that row removed, ``--only electrical,slack`` gave electrical
+PASS (25 of 25) and slack OPEN. The run's verdict line read SIGNOFF FAIL for
+that reason; the partition is not signed off while its slack is open.
+Gatesim 24 of 24, mutants, coverage, drc and lvs passed.
 
 Top: the flow's changes and their trial
 ---------------------------------------
