@@ -165,11 +165,16 @@ Global routing overflowed 102 times (T9: 54), most in four places: the
 column's channel between the north and south partitions (x 100 to 110 um
 and 150 to 160 um, y 120 to 130 um), the column's north-east corner again
 (x 160 to 180 um, y 190 to 210 um) and the west channel (x 70 um, y 110 to
-130 um). The detailed router's passes left these violation counts (0 to 9):
+130 um). The detailed router's passes left these violation counts (0 to 13):
 
     54,124  30,412  30,370  10,627  6,625  4,563  3,509  2,996  2,576  2,222
+    1,800  1,622  1,467  1,366
 
-Its first pass took 16.5 minutes (peak 26.5 GB), the later ones 7 to 11.
+Its first pass took 16.5 minutes (peak 26.5 GB), the later ones 7 to 13,
+and after the tenth each pass removed only 7 to 19% of what was left, so
+at that rate the router would not end within this session.
 The first pass's 54,124 (T9: 48,693) hold 12,882 end-of-line keep-outs on
 M2 and 8,809 shorts on M3, so the padding of one site on each side did not
-lower the count. At the time of this record the router was still running.
+lower the count. At the time of this record the router was still running; T10 was made on
+R3's views, so its layout would not be the committed flow's in any case, as
+R4 changed the partition's views.
