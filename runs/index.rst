@@ -357,7 +357,7 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - -152,170
      - 0.0 (FF after repair)
      - 102
-     - 54,124 after the first pass, 1,366 after the fourteenth; still routing at this record
+     - 54,124 after the first pass, 1,366 after the fourteenth; stopped in the fifteenth pass
      -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``

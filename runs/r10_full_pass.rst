@@ -175,6 +175,7 @@ and after the tenth each pass removed only 7 to 19% of what was left, so
 at that rate the router would not end within this session.
 The first pass's 54,124 (T9: 48,693) hold 12,882 end-of-line keep-outs on
 M2 and 8,809 shorts on M3, so the padding of one site on each side did not
-lower the count. At the time of this record the router was still running; T10 was made on
+lower the count. The run was stopped during the router's fifteenth pass, at 04:08, as it
+could not end within the session; T10 was made on
 R3's views, so its layout would not be the committed flow's in any case, as
 R4 changed the partition's views.
