@@ -7,14 +7,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Column rails, straps and the mesh to the bumps
-# M5 is wide because the PC macros draw their current through it where the M6 bands leave no M6.
+# M5 takes the partition's narrow, dense straps. With 0.408 um straps on a 5.4 um pitch (run T10),
+# each M2 rail's via stack up to M5 left a 0.408 um pad on M3 and M4, and the detailed router's
+# first two passes left 9,331 M3 shorts and spacing violations against the supply nets, all within
+# the straps' width. The PC macros then land on about four strap pairs each instead of one and a half.
 # M8 and M9 are wide and dense because M9 is thin. Cut pitches keep V6 and V8 arrays at the deck's spacing.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Centre one M5 pair on the column's centre line, so that the rows between the inner PC macros get their vias.
-set m5_offset [expr {fmod($column_centre - $core_inset - 0.408 - 0.12, 5.4)}]
-add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.24 -pitch 5.4 -offset $m5_offset
+set m5_offset [expr {fmod($column_centre - $core_inset - 0.12 - 0.036, 2.16)}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0

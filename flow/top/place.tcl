@@ -61,12 +61,17 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # Spread the cells, then place the pins against them
+# At a target density of 0.6 (run T10), the placer packed every cell into the north two thirds of
+# the column, at 45 to 70 um2 of cells and up to 1,850 pins in each 10 x 10 um bin, and left the
+# column south of y = 70 um empty. The detailed router's first pass left 54,124 violations there
+# and did not converge in 15 passes. At 0.4 the cells and their padding fill most of the column.
+set place_density 0.4
 puts "place: global placement without pins"
-global_placement -skip_io -density 0.6 -pad_left 1 -pad_right 1
+global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/top/pins.tcl
 
 puts "place: global placement"
-global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
 # Stitch the scan chains
 # Chains follow placement, and the repairs below then see the scan paths.
