@@ -77,8 +77,12 @@ puts "route: $antenna_global nets break an antenna rule after global route"
 if {$antenna_global > 0} { repair_antennas -jumper_only -iterations 3 }
 
 # Detailed route
+# In run T11 the router held 2 to 4 violations from its 29th pass on, and every eighth pass or so
+# rerouted far more than the rest (19 minutes, then over 30 with 2 violations before and after),
+# so its last passes took hours. As in the partition, it stops at thirty passes and the tear-up
+# rounds below take what is left.
 set drc_file $out_dir/route_drc.rpt
-detailed_route -output_drc $drc_file -save_guide_updates -verbose 1
+detailed_route -output_drc $drc_file -droute_end_iter 30 -save_guide_updates -verbose 1
 puts "route: detailed route done at [elapsed] s"
 write_db $out_dir/route_unchecked.odb
 
@@ -120,7 +124,7 @@ for {set round 1} {$markers > 0 && $markers <= $tear_up_limit && $round <= 4} {i
   }
   puts "route: round $round, $markers markers, tearing up $torn nets"
   if {!$torn} break
-  detailed_route -output_drc $drc_file -verbose 1
+  detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1
   set markers [marker_count $drc_file]
   puts "route: $markers DRC markers after round $round at [elapsed] s"
 }
