@@ -359,6 +359,27 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 102
      - 54,124 after the first pass, 1,366 after the fourteenth; stopped in the fifteenth pass
      -
+   * - E4
+     - rob_top
+     - Two detailed-router passes on T10's saved global routes with R4's
+       abstract, for a marker file with locations (R11)
+     -
+     -
+     -
+     -
+     - 52,885 after the first pass, 29,574 after the second (9,331 M3 shorts and spacing under the M5 straps)
+     -
+   * - T11
+     - rob_top
+     - ``make top`` at commit 00e9015 on R4's views: M5 straps of 0.12 um
+       on a 2.16 um pitch, placement density 0.4; global route 2026-12-24
+       05:32 (R11)
+     - -122.4
+     - -24,608
+     - 0.0 (FF +7.7 after repair)
+     - 7
+     - 39,023 after the first pass, 2,061 after the fourth, 2 from pass 41 on; still routing at the end of the session
+     - 4,484 (placed)
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -368,7 +389,9 @@ thermometer), ``r06_first_pass.rst`` (scan, clock trees and routing), ``r07_sign
 ``r08_top_floorplan.rst`` (the top's congested corner, the new floorplan and
 the checks on T8's final netlists), ``r09_make_signoff.rst`` (the first
 ``make signoff`` from a clean checkout), ``r10_full_pass.rst`` (assertions
-from the first reset, partition R3 and its ECO trial, top T10).
+from the first reset, partition R3 and its ECO trial, top T10),
+``r11_top_spread.rst`` (the router probe on T10, narrow straps, the spread
+placement and top T11).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
 After P8, ``make loop-timing`` times the retire loop through the partition's
