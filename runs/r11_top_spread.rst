@@ -77,7 +77,10 @@ After slew and hold repair              -122.4     -24,608   0.0 (FF +7.7)
   edges of the lower PC macros (x 100.9 to 101.5 um, y 123 to 126 um) and
   along the west partitions' inner edge (x 79 to 80 um). Slew repair took
   129 buffers on 73 nets, hold repair 477 buffers; SS then read -122.4 ps
-  (T10: -276.1 ps).
+  (T10: -276.1 ps). The worst path before the repair ran from
+  ``slot_entry[175]_reg``, clocked at 509.9 ps, to
+  ``u_cluster1/disp_entry[162]``, whose clock pin the capture edge reaches at
+  204.6 ps; the stage reports only the corner summary after the repair.
 
 The detailed router's passes left these violation counts (0 to 27):
 
@@ -86,11 +89,12 @@ The detailed router's passes left these violation counts (0 to 27):
 
 then 3 or 4 up to pass 39, 9 in pass 40, and 2 from pass 41 on. The first pass took 20.5 minutes (peak
 27.0 GB). Passes 4 to 11 took 1 to 3 minutes each. From then on every eighth
-pass or so rerouted far more than the rest: one took 19 minutes and the next
-such pass more than 30, each with 2 violations before and after.
+pass or so rerouted far more than the rest: one took 19 minutes, and the next
+such pass had run for more than 90 minutes, with 2 violations, when the run
+was stopped at 09:50.
 
-The router was still in its passes with 2 violations when the session's
-time ran out, so T11 wrote no routed database, GDS or extracted timing, and
+The router was still in its passes with 2 violations when the run was
+stopped, so T11 wrote no routed database, GDS or extracted timing, and
 has not been through sign-off. Since commit 27fa327 the top's router stops at
 thirty passes, as the partition's does, and the tear-up rounds take the
 markers that are left; by the times that T11's router logged, its first
