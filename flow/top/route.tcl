@@ -34,20 +34,28 @@ foreach corner $top_corners {
 }
 write_db $out_dir/route_global.odb
 
-# Repair slew, capacitance and hold on global-route parasitics
+# Repair slew, capacitance, setup and hold on global-route parasitics
 # The placement estimate misses the detours of the real routes. On the routed partition's views,
 # SS setup fell to -250.9 ps here (-306.1 ps with the tree's non-default rules taken off), with
 # 378 ps of slew on a slot register's output among the worst path's stages. Repairs inside the
 # incremental global route were too slow there: a setup repair printed no progress in 32
 # minutes, and repair_design none in 10. So, as for hold before, the repairs run on the global
-# routes first and only their changed nets are routed again incrementally; setup is left to
-# sign-off.
+# routes first and only their changed nets are routed again incrementally.
 # The hold margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot
 # registers.
 puts "route: repairing slew and capacitance at global route"
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup, by sizing and threshold swap first and then with buffering, cloning and load splitting
+# On T11's global routes after the slew repair (SS -134.9 ps, TNS -56,349 ps on this estimate),
+# sizing alone reached -86.2 ps and TNS -604 ps in 120 s, and the full repair -74.8 ps. An SLVT
+# round after them changed no path, so SLVT stays out. The worst paths left end at
+# u_merger.flush_room, from the flush_seq ports.
+puts "route: repairing setup at global route"
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_utilization 80
+repair_timing -setup -repair_tns 100 -max_utilization 80
 puts "route: repairing hold at global route"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
 global_route -start_incremental
@@ -79,8 +87,7 @@ if {$antenna_global > 0} { repair_antennas -jumper_only -iterations 3 }
 # Detailed route
 # In run T11 the router held 2 to 4 violations from its 29th pass on, and every eighth pass or so
 # rerouted far more than the rest (19 minutes, then over 30 with 2 violations before and after),
-# so its last passes took hours. As in the partition, it stops at thirty passes and the tear-up
-# rounds below take what is left.
+# so its last passes took hours. As in the partition, it stops at thirty passes.
 set drc_file $out_dir/route_drc.rpt
 detailed_route -output_drc $drc_file -droute_end_iter 30 -save_guide_updates -verbose 1
 puts "route: detailed route done at [elapsed] s"
@@ -97,38 +104,9 @@ set markers [marker_count $drc_file]
 set markers_first $markers
 puts "route: $markers DRC markers after detailed route"
 
-# Reroute the nets that the markers name
-# The router leaves a few markers where pins crowd; tearing up those nets' wires and routing
-# them again from the kept guides clears them in a round or two. Each round is a full detailed
-# route of the torn nets, so with more than 500 markers the rounds are left out.
-set tear_up_limit 500
-if {$markers > $tear_up_limit} {
-  puts "route: WARNING $markers markers are more than $tear_up_limit, no tear-up rounds"
-}
-for {set round 1} {$markers > 0 && $markers <= $tear_up_limit && $round <= 4} {incr round} {
-  set handle [open $drc_file]
-  set names {}
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read $handle]] {
-    foreach source $sources {
-      if {[string match net:* $source]} { dict set names [string map {\\ {}} [string range $source 4 end]] 1 }
-    }
-  }
-  close $handle
-  set block [ord::get_db_block]
-  set torn 0
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr torn
-  }
-  puts "route: round $round, $markers markers, tearing up $torn nets"
-  if {!$torn} break
-  detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1
-  set markers [marker_count $drc_file]
-  puts "route: $markers DRC markers after round $round at [elapsed] s"
-}
-
+# No tear-up rounds at the top
+# In run T12 the router left 4 markers after thirty passes, and one round that tore up their 5
+# nets and ran the router again took 47 minutes and left 6. The markers are left to sign-off.
 set antenna_nets [check_antennas -report_file $out_dir/route_antenna.rpt]
 puts "route: $antenna_nets nets break an antenna rule after detailed route"
 
