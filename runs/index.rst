@@ -380,6 +380,35 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 7
      - 39,023 after the first pass, 2,061 after the fourth, 2 from pass 41 on; still routing at the end of the session
      - 4,484 (placed)
+   * - T12
+     - rob_top
+     - ``make top`` at commit 27fa327 on R4's views, the router stopped at
+       thirty passes; detailed route ended 2026-12-24 12:35 (R12)
+     - -122.4
+     - -24,608
+     - 0.0 (FF after repair)
+     - 7
+     - 39,023 after the first pass, 4 after the thirtieth; 6 after a 47-minute tear-up round; stopped in the second round
+     -
+   * - E5
+     - rob_top
+     - Setup repair on T11's global routes, as an ECO would run it (R12)
+     - -74.8
+     - -564
+     -
+     - 7
+     -
+     -
+   * - T13
+     - rob_top
+     - ``make top`` at commit 675f654: setup repair at global route, no
+       tear-up rounds; global route 2026-12-24 13:50 (R12)
+     - -180.4
+     - -5,107
+     - 0.0 (FF after repair)
+     - 7
+     - 40,038 after the first pass
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -391,7 +420,8 @@ the checks on T8's final netlists), ``r09_make_signoff.rst`` (the first
 ``make signoff`` from a clean checkout), ``r10_full_pass.rst`` (assertions
 from the first reset, partition R3 and its ECO trial, top T10),
 ``r11_top_spread.rst`` (the router probe on T10, narrow straps, the spread
-placement and top T11).
+placement and top T11), ``r12_top_routed.rst`` (the bounded router in T12,
+setup repair at global route, top T13).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
 After P8, ``make loop-timing`` times the retire loop through the partition's

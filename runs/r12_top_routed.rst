@@ -1,0 +1,91 @@
+R12: the bounded router (T12), setup repair at global route and top run T13
+===========================================================================
+
+Times are UTC on 2026-12-24. Every run here used 8 threads unless stated.
+
+Top: run T12, the router stopped at thirty passes
+-------------------------------------------------
+
+``make THREADS=8 TOP_THREADS=8 top`` at commit 27fa327, started at 10:31 on
+R4's views. The stages up to the shift-mode hold stage were T11's (same
+inputs), so only the routing stage ran. Its global route and repairs gave
+T11's figures again: 7 overflows, SS -244.3 ps before and -122.4 ps (TNS
+-24,608 ps) after the slew and hold repair.
+
+The detailed router's thirty passes left these violation counts (0 to 29):
+
+    39,023  16,483  14,138  2,061  1,023  711  566  450  302  273  74  47  38
+    38  20  20  19  18  18  18  17  17  17  17  17  21  18  13  4  4
+
+They took 112 minutes (10:40 to 12:35), with a peak of 27.0 GB. The four
+markers left sit at the pin strip's west end (three M2 and M3 shorts and
+spacing with VDD at x 81.7 to 82.0 um, y 216 to 218 um) and at
+``u_cluster0``'s east edge (M4 spacing to the partition's pin shapes at
+x 80.8 um, y 123.7 and 127.1 um), where T11's global route had overflowed.
+
+The first tear-up round tore up the 5 nets that the markers named and ran the
+router again: its first two passes took 12 minutes each, the round 47 minutes
+in all, and it left 6 markers. The run was stopped at 13:36 in the second
+round, before it wrote ``route.odb``, so T12 has no GDS and no sign-off
+run; the router's database of 12:35 (4 markers) was kept outside the
+repository and not used further.
+
+Setup repair on the global routes (probe E5)
+--------------------------------------------
+
+The routing stage repaired slew and hold on the global routes but left setup
+to sign-off. A probe (4 threads, T11's ``route_global.odb``, the routing
+stage's layer adjustments, global-route parasitics) ran the repairs that an
+ECO on the routed top would run:
+
+==========================================  ==========  ===========
+Step                                          WNS (ps)     TNS (ps)
+==========================================  ==========  ===========
+Global route                                    -244.3     -142,714
+Slew and capacitance repair                     -134.9      -56,349
+Sizing and threshold swap (120 s)                -86.2         -604
+Cloning and load splitting                       -83.4         -588
+An SLVT round after them                         -83.4         -588
+Full repair with buffering                       -74.8         -564
+==========================================  ==========  ===========
+
+The SLVT round changed no path. The worst paths left run from the
+``flush_seq`` ports (input delay 470 ps after the port clock's reference,
+486.4 ps) into ``u_merger.flush_room``, whose registers the tree reaches at
+423 ps, 63 ps earlier than the reference.
+
+Changes (commit 675f654)
+------------------------
+
+* ``flow/top/route.tcl`` repairs setup on the global routes after the slew
+  repair and before the hold repair: sizing and threshold swap first, then
+  the full repair with buffering, without SLVT.
+* The top's tear-up rounds are left out, after T12's round; the markers that
+  the thirty passes leave go to sign-off.
+
+Top: run T13
+------------
+
+``make THREADS=8 TOP_THREADS=8 top`` at commit 675f654, started at 13:47.
+The routing stage's repairs on the global routes:
+
+==========================================  ==========  ===========
+Step                                          WNS (ps)     TNS (ps)
+==========================================  ==========  ===========
+Global route, 7 overflows                       -244.3     -142,714
+Slew and capacitance repair                     -109.3      -29,331
+Setup repair, sizing (550 cells)                 -86.2         -604
+Setup repair, buffering (3 buffers)              -81.8         -586
+Hold repair (477 buffers), rerouted             -180.4       -5,107
+==========================================  ==========  ===========
+
+The TNS column sums the endpoints' slack, as the repair's log does. The last
+line is after the hold buffers, the detailed placement and the
+incremental global route of the changed nets. A probe that repeated these
+steps on T13's global routes (4 threads) read -82.5 ps before the hold
+repair, -82.5 ps after it, and -125.5 ps once the changed nets were routed
+again; its worst path ran from ``flush_seq[4]`` through its input buffer,
+a BUFx2 with 145.8 ps of slew on 29.7 fF, to
+``u_merger.flush_room[0]_reg``. So the rerouting of the changed nets, not
+the hold buffers, takes back part of the repair. The routing stage itself
+logs no path after the repair, so its -180.4 ps path was not read.
