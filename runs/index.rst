@@ -402,12 +402,13 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
    * - T13
      - rob_top
      - ``make top`` at commit 675f654: setup repair at global route, no
-       tear-up rounds; global route 2026-12-24 13:50 (R12)
-     - -180.4
-     - -5,107
-     - 0.0 (FF after repair)
+       tear-up rounds; global route 2026-12-24 13:50, routed and extracted
+       15:55, GDS 15:57 (R12)
+     - -303.7 (-180.4 at global route)
+     - -15,814
+     - +6.9 (FF)
      - 7
-     - 40,038 after the first pass
+     - 40,038 after the first pass, 1 after the thirtieth
      -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``

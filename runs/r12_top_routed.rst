@@ -89,3 +89,29 @@ a BUFx2 with 145.8 ps of slew on 29.7 fF, to
 ``u_merger.flush_room[0]_reg``. So the rerouting of the changed nets, not
 the hold buffers, takes back part of the repair. The routing stage itself
 logs no path after the repair, so its -180.4 ps path was not read.
+
+The detailed router's thirty passes left these violation counts (0 to 29):
+
+    40,038  16,183  14,280  2,228  1,245  723  577  486  468  334  158  56
+    50  48  48  51  30  33  13  9  9  3  3  3  3  3  3  1  1  1
+
+They took 114 minutes (13:59 to 15:53). The one marker left is an M3
+spacing violation between a signal net and VSS at the pin strip's west end
+(x 83.7 um, y 217.1 um), where T12's three supply markers were. The routing
+stage took 7,690 s in all and the final stage (fill, supplies, GDS) 161 s,
+ending at 15:57.
+
+Extracted at the end of the routing stage:
+
+* SS setup -303.7 ps, TNS -15,814 ps; FF setup +15.6 ps; hold met at both
+  corners (SS +22.1 ps, FF +6.9 ps).
+* The worst path runs from ``ret_flags[23]_reg`` to the ``ret_flags[23]``
+  port: a BUFx3 drives 62.7 fF with 247.7 ps of slew into an INVx1, which
+  then takes 541.3 ps. The next endpoints are ``free_preg[56]`` (-302.3 ps)
+  and the PC table's write data (``u_pc_bank4`` wdata, -202.0 ps).
+* 538 pins exceed the 320 ps slew limit at SS, the worst 1,272.7 ps at
+  ``slot_entry[252]_reg/D``. The stage's slew repair ran on global-route
+  parasitics only; these pins were not compared with their estimates there.
+* The partition clock pins' late arrivals spread from 193.7 ps
+  (``u_cluster3``) to 234.0 ps (``u_cluster0``), and the top's registers'
+  from 404.2 to 468.6 ps (mean 425.2 ps). SLVT share 0.0%.
