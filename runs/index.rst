@@ -410,6 +410,16 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 7
      - 40,038 after the first pass, 1 after the thirtieth
      -
+   * - E6
+     - rob_top
+     - Timing ECO trial on a copy of T13's routed database (R12); ended by
+       the out-of-memory killer in its router's first pass
+     - -17.0 (estimate before rerouting)
+     - -67
+     - +9.0 (FF)
+     -
+     - not reached
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),

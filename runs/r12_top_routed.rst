@@ -115,3 +115,34 @@ Extracted at the end of the routing stage:
 * The partition clock pins' late arrivals spread from 193.7 ps
   (``u_cluster3``) to 234.0 ps (``u_cluster0``), and the top's registers'
   from 404.2 to 468.6 ps (mean 425.2 ps). SLVT share 0.0%.
+
+Timing ECO trial on T13 (probe E6)
+----------------------------------
+
+A copy of T13's routed database and SPEF was given to a trial ECO script
+outside the flow (6 threads, from 15:56): the partition's ECO stage adapted
+to the top's two corners, with a slew repair (``repair_design``) added ahead
+of the setup repair. Figures on the routing stage's extracted parasitics,
+with the changed nets estimated from their incremental global routes:
+
+==========================================  ==========  ===========
+Step                                          WNS (ps)     TNS (ps)
+==========================================  ==========  ===========
+Start (T13 extracted)                           -303.7      -15,814
+Slew and capacitance repair                     -285.9      -10,910
+Sizing and threshold swap                        -27.8         -154
+Cloning and load splitting                       -18.4          -73
+SLVT round, then hold repair                     -17.0          -67
+==========================================  ==========  ===========
+
+FF setup rose to +128.4 ps and hold stayed met (FF +9.0 ps). The repair
+added 103 cells, resized 113, swapped the threshold of 147 and changed
+559 nets; SLVT share stayed at 0.0%. ``repair_design`` ran without the
+RSZ-0074 stop that the partition's ECO had met.
+
+The router then started on the 456 torn-up nets: its first pass had reached
+60% of the die with 7,118 violations after 12 minutes when the kernel's
+out-of-memory killer ended it (26.4 GB, beside the top's sign-off run). So
+the trial has no routed or extracted result, and the figures above are
+estimates before detailed routing. An ECO stage on the routed top, run
+alone, is the next step for the top's setup; it is not part of the flow yet.
