@@ -403,7 +403,7 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - rob_top
      - ``make top`` at commit 675f654: setup repair at global route, no
        tear-up rounds; global route 2026-12-24 13:50, routed and extracted
-       15:55, GDS 15:57 (R12)
+       15:55, GDS 15:57; sign-off OPEN, 24 passed, 17:21 (R12)
      - -303.7 (-180.4 at global route)
      - -15,814
      - +6.9 (FF)

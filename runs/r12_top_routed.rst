@@ -146,3 +146,69 @@ out-of-memory killer ended it (26.4 GB, beside the top's sign-off run). So
 the trial has no routed or extracted result, and the figures above are
 estimates before detailed routing. An ECO stage on the routed top, run
 alone, is the next step for the top's setup; it is not part of the flow yet.
+
+Top: sign-off on T13
+--------------------
+
+``signoff run signoff/rob_top.toml -j 8 --record`` on T13's final layout,
+15:58 to 16:34, with the pending rows still carrying T8's figures: **SIGNOFF
+FAIL, 21 passed**. Three checks failed only because their pending rows had
+nothing left to excuse: ``drc``, ``lvs`` and ``clocks`` passed on T13. The
+open items:
+
+* routing: the one router marker (M3 spacing, VSS and ``_00361_`` at
+  83.731, 217.080 um);
+* slack: setup at SS -196.9 ps in func and bist (``slot_entry[175]_reg`` to
+  ``u_pc_bank4.u_ram/wdata_in[50]``, 740 of 6,804 endpoints); output setup
+  -294.7 ps at SS and -106.2 ps at TT at ``ret_flags[23]``; in capture, setup
+  from ``rst_n`` into ``u_commit_map.map`` registers' D pins at -584.6 ps
+  (SS, 1,339 endpoints), -219.2 ps (TT) and -37.0 ps (FF); hold met in every
+  mode (worst +3.6 ps);
+* electrical: 538 pins over the slew limit at SS in every mode (169 at TT,
+  150 at FF), worst 1.273 ns at ``slot_entry[252]_reg/D``; no capacitance
+  miss;
+* gatesim: on the final netlist the reset test stops in all four seeds on
+  the partition refill assertion (``rob_cluster_refill.sv`` line 137) in
+  ``u_u_cluster0``, after its shift-mode phase; the other 23 items pass;
+* levels: the partition's run is OPEN.
+
+The rows for drc, lvs and clocks were taken out of ``signoff/pending`` and
+the others given T13's figures, and the run was repeated with ``--record``
+from 16:45 to 17:21: **SIGNOFF OPEN, 24 passed**; open: gatesim, routing,
+slack, electrical, levels, each with its row in ``signoff/pending``. Its 17
+figures are in ``runs/signoff.csv`` (setup slack -0.585 ns, the capture
+mode's ``rst_n`` path; hold +0.004 ns; 4,751.8 um2 of cells; 748,535 um of
+wire; 100.2 mW).
+
+Project checks on T13
+---------------------
+
+``make scan-check`` passed (8 top chains of 1,866 to 1,868 flops, 0.1%
+apart, and the partition's two) and ``make scan-sim`` passed. ``make -k
+checks`` ran from 16:27 beside the sign-off runs and read their exported
+netlists and parasitics:
+
+* ``check_vt``: SLVT 873 of 25,218 cells (3.5%) in the partition and 1 of
+  37,414 at the top, both within 25%.
+* ``check_floorplan``: 8 of 8 partition checks and 18 of 18 top checks
+  passed, the M6 bands free of the top's 16,263 routed M6 shapes among them
+  (T8's layout had failed that check).
+* Flat timing across the hierarchy (every level's final netlist, each copy's
+  extracted parasitics): func at SS -327.4 ps (TNS -42,182 ps, 1,675
+  endpoints) with the retire loop at -48.9 ps (``u_cluster0/head_entry[9]_reg``
+  to ``u_cluster1/head_pointer[4]_reg``); capture at SS -551.9 ps; bist at SS
+  -327.4 ps; shift at SS met (+767.9 ps). Hold at FF met in func, shift and
+  capture (worst +0.7 ps). Four of the eight sessions fail, each on setup
+  at SS.
+  The bist session at FF stopped because the repeated sign-off run had
+  emptied its folder while the checks read it; run again alone
+  (``make checks-flat-bist-FF``, 17:23) it passed, hold +0.7 ps.
+* The four-state netlist simulation passed (2,623 control samples, none with
+  an unknown retire output), and the BIST run through the TAP passed and
+  flagged the seeded bad cell in each of the 24 macros.
+* Power, at TT with every pin annotated from simulation (an estimate, on
+  the typical-only macro views): workload 50.45 mW of logic and 40.0 mW of
+  macros, 90.45 mW (113.06 mW with the 1.25 factor); BIST 28.69 and 40.0 mW,
+  68.69 mW. The IR limit is to use the workload power.
+
+``make -k checks`` exited 2, from the flat-timing sessions that fail.
