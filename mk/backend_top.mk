@@ -33,12 +33,21 @@ route-top: hold-test-top
 	  --out $(TOP_RUN_DIR)/route.odb $(TOP_RUN_DIR)/route_report.txt \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/route.tcl
 
-final-top: route-top
+# Timing ECO on the routed top: sizing, threshold swap, cloning and load splitting, changed nets
+# routed again
+eco-top: route-top
+	@$(TOP_STAGE) eco-top $(TOP_RUN_DIR)/eco.stamp \
+	  --in flow/top/eco.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/route.odb $(TOP_RUN_DIR)/route.spef \
+	       $(TOP_RUN_DIR)/route_report.txt \
+	  --out $(TOP_RUN_DIR)/eco.odb $(TOP_RUN_DIR)/eco_report.txt \
+	  -- $(TOP_BACKEND_ENV) SPEF=$(TOP_RUN_DIR)/route.spef $(TOP_OPENROAD) flow/top/eco.tcl
+
+final-top: eco-top
 	@$(TOP_STAGE) final-top $(TOP_RUN_DIR)/final.stamp \
-	  --in flow/top/final.tcl flow/common/gds.py flow/common/checks.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/route.odb $(CLUSTER_GDS) \
+	  --in flow/top/final.tcl flow/common/gds.py flow/common/checks.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/eco.odb $(CLUSTER_GDS) \
 	  --out $(TOP_RUN_DIR)/final.odb $(TOP_RUN_DIR)/final.def $(TOP_RUN_DIR)/final.v $(TOP_RUN_DIR)/final.gds \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/final.tcl
 
 top: final-top
 
-.PHONY: cts-top hold-test-top route-top final-top top
+.PHONY: cts-top hold-test-top route-top eco-top final-top top

@@ -1,0 +1,361 @@
+# Top timing ECO on the routed database
+#
+# The routing stage repairs slew, setup and hold on the global routes, but T13 read SS -303.7 ps
+# once routed and extracted, with 538 pins over the slew limit: the worst path ends at the
+# ret_flags[23] output, a BUFx3 driving 62.7 fF. This stage repairs slew and capacitance, then
+# setup by sizing, threshold swap, cloning and load splitting, on the extracted parasitics of the
+# routed top, restores the hold margin, and routes the changed nets again, as the partition's ECO
+# stage does. The same steps on a copy of T13's routed database (probe E6) estimated SS -17.0 ps
+# before rerouting.
+
+source $::env(FLOW_DIR)/top/corners.tcl
+set out_dir $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+set stage_start [clock seconds]
+set step_times {}
+
+proc step_done {name} {
+  set seconds [expr {[clock seconds] - $::stage_start}]
+  lappend ::step_times $name $seconds
+  puts [format "eco: %s done at %d s" $name $seconds]
+}
+
+puts "eco: reading $out_dir/route.odb"
+top_read_design $out_dir/route.odb
+top_read_sdc_propagated
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+
+# Markers the routing stage left, the base of this stage's marker limit
+proc route_markers {file} {
+  if {![file exists $file]} { error "eco: missing routing report $file" }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^drc_markers\s+(\d+)$} $text -> count]} { error "eco: no drc_markers line in $file" }
+  return $count
+}
+set route_markers [route_markers $out_dir/route_report.txt]
+puts "eco: the routing stage left $route_markers router markers"
+
+# Same layers and capacities as the routing stage
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Read the routed parasitics
+# The starting figures come from the routing stage's SPEF, because extraction in this session
+# would drop the router's patches from the database that is written at the end.
+foreach corner $top_corners { read_spef -corner $corner $::env(SPEF) }
+step_done "read_spef"
+
+proc corner_figures {} {
+  set figures {}
+  foreach corner $::top_corners {
+    set scene [sta::find_scene $corner]
+    dict set figures $corner [list \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  return $figures
+}
+
+proc corner_report {label} {
+  set figures [corner_figures]
+  dict for {corner values} $figures {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    puts [format "eco: %-18s %s setup WNS %7.1f ps TNS %10.1f ps, hold WNS %6.1f ps TNS %8.1f ps" \
+      $label $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+  return $figures
+}
+
+set start [corner_report "start"]
+set start_hold_ff [lindex [dict get $start FF] 2]
+
+# Footprint of a cell, the same for every threshold flavour
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# Record placement and connectivity before the repair
+set before_cells {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before_cells [$inst getName] \
+    [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# Open the incremental global route
+# Nets changed by the repair are estimated from their new global routes, and every other net
+# keeps its extracted parasitics.
+global_route -start_incremental
+step_done "global_route -start_incremental"
+
+# Repair slew and capacitance, with the scan paths in view
+# The scan enable is released so that the shift paths' loads are repaired too.
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_design} message]} { puts "eco: repair_design stopped: $message" } else { step_done "repair_design" }
+set_case_analysis 0 [get_ports scan_en]
+corner_report "after repair_design"
+
+# Repair setup by sizing and threshold swap, LVT and RVT first
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_utilization 80
+step_done "repair_timing sizing"
+corner_report "after sizing"
+
+# Buffer what sizing left
+# Rebuffering builds its trees from the global routes, and the routes restored from the router's
+# guides can miss pins (RSZ-0074 in the partition's ECO), so only cloning and load splitting are used.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -sequence "sizeup,swap,clone,split" -skip_buffer_removal -repair_tns 100 \
+    -max_utilization 80
+  step_done "repair_timing buffering"
+  corner_report "after buffering"
+}
+
+# SLVT for the worst paths only, within the share limit checked below
+if {[worst_slack -max] < 0} {
+  unset_dont_use $slvt_cells
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 0 -max_utilization 80
+  set_dont_use $slvt_cells
+  step_done "repair_timing SLVT"
+  corner_report "after SLVT"
+}
+
+# Restore the hold margin
+# The repair target sits 2 ps above the starting FF margin (at least 0), so that re-extraction of
+# the rerouted nets does not take hold below its start.
+set hold_target [expr {max($start_hold_ff, 0.0) + 2.0}]
+set hold_now 1e9
+dict for {corner values} [corner_figures] { set hold_now [expr {min($hold_now, [lindex $values 2])}] }
+if {$hold_now < $hold_target} {
+  repair_timing -hold -hold_margin $hold_target -max_utilization 80 -max_buffer_percent 5
+  step_done "repair_timing hold"
+}
+set repaired [corner_report "after repair"]
+
+# Stop above the SLVT share limit
+set slvt_limit 25.0
+set share [slvt_share]
+puts [format "eco: SLVT share %.1f%%" $share]
+if {$share > $slvt_limit} { error "eco: SLVT share $share% is above $slvt_limit%" }
+
+# Legalize the new and resized cells only
+# Cells with an unchanged footprint are locked, so their wires stay valid, and get their
+# status back afterwards. A threshold swap keeps the footprint and the pin shapes.
+proc unchanged {inst} {
+  set name [$inst getName]
+  if {![dict exists $::before_cells $name]} { return 0 }
+  lassign [dict get $::before_cells $name] master x y orient
+  lassign [$inst getLocation] now_x now_y
+  return [expr {[footprint $master] eq [footprint [[$inst getMaster] getName]] &&
+                $x == $now_x && $y == $now_y && $orient eq [$inst getOrient]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+step_done "detailed_placement"
+
+# Count the changes
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set dirty_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before_cells $name]} {
+    incr added
+    lappend dirty_cells $inst
+    continue
+  }
+  lassign [dict get $before_cells $name] old_master x y orient
+  lassign [$inst getLocation] now_x now_y
+  if {[footprint $old_master] ne [footprint $master]} {
+    incr resized
+    lappend dirty_cells $inst
+  } elseif {$old_master ne $master} {
+    incr swapped
+  }
+  if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
+    incr moved
+    if {[footprint $old_master] eq [footprint $master]} { lappend dirty_cells $inst }
+  }
+}
+set removed 0
+dict for {name values} $before_cells {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in threshold only, $moved moved"
+
+# Tear up the wires that no longer fit
+# A net is rerouted when its pin list changed or one of its cells was resized or moved.
+set dirty_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set dirty_nets $name 1
+  }
+}
+foreach inst $dirty_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set dirty_nets [$net getName] 1
+  }
+}
+set torn 0
+foreach name [dict keys $dirty_nets] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr torn }
+}
+puts "eco: [dict size $dirty_nets] nets changed, $torn wires torn up"
+
+global_connect
+global_route -end_incremental -allow_congestion
+step_done "global_route -end_incremental"
+
+# Detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not torn up.
+# Its wires are then torn up too and the router is run again. As in the routing stage, the router
+# stops at thirty passes.
+set drc_file $out_dir/eco_drc.rpt
+proc tear_up {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
+  }
+  return $count
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_file
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_file -droute_end_iter 30 \
+                                          -save_guide_updates -verbose 1]} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt > 3 || ![llength $pins]} { error "eco: detailed_route failed: $message" }
+  set names {}
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} { error "eco: detailed_route failed at pin $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+  }
+  puts "eco: attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access, [tear_up $names] nets torn up"
+}
+unset route_log
+step_done "detailed_route"
+
+proc drc_count {file} {
+  if {![file exists $file]} { error "eco: the router wrote no marker report $file" }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set markers [drc_count $drc_file]
+puts "eco: $markers router DRC markers"
+
+# Markers
+# A tear-up round of the nets at T12's 4 markers took 47 minutes and left 6, so this stage has no
+# such rounds: its markers go to sign-off. More than 5 above the routing stage's count means that
+# the router did not settle, and the stage stops.
+set marker_limit [expr {$route_markers + 5}]
+if {$markers > $marker_limit} {
+  error "eco: $markers DRC markers remain, above the limit of $marker_limit (routing stage $route_markers), see $drc_file"
+}
+if {$markers > 0} { puts "eco: WARNING $markers DRC markers remain, see $drc_file" }
+
+set antenna_nets [check_antennas -report_file $out_dir/eco_antenna.rpt]
+if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations, see $out_dir/eco_antenna.rpt" }
+
+# Save before extraction
+# Extraction drops the router's patches, so the database is written first, under a name
+# that becomes eco.odb only once the checks below pass.
+set routed_file $out_dir/eco_unchecked.odb
+write_db $routed_file
+
+# Extract and read the parasitics at each corner
+set spef_file $out_dir/eco.spef
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $spef_file
+foreach corner $top_corners { read_spef -corner $corner $spef_file }
+step_done "extraction"
+set final [corner_report "extracted"]
+
+# Report
+set report_file $out_dir/eco_report.txt
+set handle [open $report_file w]
+puts $handle "rob_top timing ECO, extracted parasitics before and after"
+puts $handle ""
+puts $handle [format "%-22s %6s %10s %10s" "" corner start ECO]
+foreach corner $top_corners {
+  foreach index {0 1 2 3} label {"setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)"} {
+    puts $handle [format "%-22s %6s %10.1f %10.1f" $label $corner \
+      [lindex [dict get $start $corner] $index] [lindex [dict get $final $corner] $index]]
+  }
+}
+puts $handle ""
+puts $handle [format "%-32s %8d" "cells added" $added]
+puts $handle [format "%-32s %8d" "cells removed" $removed]
+puts $handle [format "%-32s %8d" "cells resized" $resized]
+puts $handle [format "%-32s %8d" "threshold swaps only" $swapped]
+puts $handle [format "%-32s %8d" "cells moved" $moved]
+puts $handle [format "%-32s %8d" "nets rerouted" [dict size $dirty_nets]]
+puts $handle [format "%-32s %8.1f" "SLVT share (%)" $share]
+puts $handle [format "%-32s %8d" "router DRC markers" $markers]
+puts $handle [format "%-32s %8d" "router DRC markers before" $route_markers]
+puts $handle ""
+foreach {name seconds} $step_times {
+  puts $handle [format "%-32s %8d s" "$name at" $seconds]
+}
+close $handle
+puts [exec cat $report_file]
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $out_dir/eco_paths_SS.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $out_dir/eco_paths_FF.txt
+
+# Stop when hold lost margin
+# Every corner must keep its starting hold slack or the FF corner's, whichever is lower.
+foreach corner $top_corners {
+  set floor [expr {min([lindex [dict get $start $corner] 2], $start_hold_ff)}]
+  set hold [lindex [dict get $final $corner] 2]
+  if {$hold < $floor} {
+    error [format "eco: hold at %s is %.1f ps, below its start of %.1f ps" $corner $hold $floor]
+  }
+}
+
+file rename -force $routed_file $out_dir/eco.odb
+puts "eco: wrote $out_dir/eco.odb"
+step_done "stage"
