@@ -73,10 +73,12 @@ set_output_delay {*}$port_clock -min 0 [get_ports scan_out*]
 set_input_delay {*}$port_clock -max 470 [get_ports rst_n]
 set_input_delay {*}$port_clock -min 0 [get_ports rst_n]
 
-# rst_n holds still through the two capture pulses (test protocol), so its feedthrough to
-# disp_ready settles while clk is stopped. The scan simulation stops on any change of rst_n
-# during the pulses.
-set_false_path -from [get_ports rst_n] -to [get_ports disp_ready]
+# rst_n is set while clk is stopped and holds still through the two capture pulses (test
+# protocol), so no pulse launches a change of rst_n: its paths into the reset synchronizer, the
+# registers' reset logic (the commit map's D pins among them) and the disp_ready feedthrough all
+# settle while clk is stopped. The scan simulation stops on any change of rst_n during the
+# pulses. In func and bist, where rst_n is asynchronous, its paths keep their bound.
+set_false_path -from [get_ports rst_n]
 
 # trst_n is asynchronous. Its paths end in the TAP's asynchronous clears and the trst_n
 # synchronizer, so bound them to one clk cycle and skip hold.

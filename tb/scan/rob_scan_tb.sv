@@ -55,7 +55,7 @@ module rob_scan_tb;
   bit captured [CHAINS][MAX_LENGTH];
 
   // Hold rst_n through the capture pulses
-  // The capture SDC leaves the rst_n to disp_ready feedthrough untimed on this rule.
+  // The capture SDC leaves every path from rst_n untimed on this rule.
   always @(rst_n) begin
     if (capturing) $fatal(1, "scan_sim: rst_n changed during the capture pulses");
   end
