@@ -2,11 +2,11 @@
 #
 # The routing stage repairs slew, setup and hold on the global routes, but T13 read SS -303.7 ps
 # once routed and extracted, with 538 pins over the slew limit: the worst path ends at the
-# ret_flags[23] output, a BUFx3 driving 62.7 fF. This stage repairs slew and capacitance, then
-# setup by sizing, threshold swap, cloning and load splitting, on the extracted parasitics of the
-# routed top, restores the hold margin, and routes the changed nets again, as the partition's ECO
-# stage does. The same steps on a copy of T13's routed database (probe E6) estimated SS -17.0 ps
-# before rerouting.
+# ret_flags[23] output, a BUFx3 driving 62.7 fF. This stage repairs setup by sizing, threshold
+# swap, cloning and load splitting, on the extracted parasitics of the routed top, restores the
+# hold margin, and routes the changed nets again, as the partition's ECO stage does. The same
+# steps on a copy of T13's routed database, after a slew repair that this stage leaves out (see
+# below), estimated SS -17.0 ps before rerouting (probe E6).
 
 source $::env(FLOW_DIR)/top/corners.tcl
 set out_dir $::env(OUT_DIR)
@@ -108,12 +108,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 step_done "global_route -start_incremental"
 
-# Repair slew and capacitance, with the scan paths in view
-# The scan enable is released so that the shift paths' loads are repaired too.
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_design} message]} { puts "eco: repair_design stopped: $message" } else { step_done "repair_design" }
-set_case_analysis 0 [get_ports scan_en]
-corner_report "after repair_design"
+# No slew repair here
+# In run T14 this stage began with repair_design, whose new buffers (load and long-wire
+# buffers) drive long nets across the congested channel at u_cluster0's east edge. After thirty
+# router passes all 11 markers left lay on four of those nets, shorts into the partition's
+# obstructions among them, against the routing stage's 1. The slew repair stays at global route.
 
 # Repair setup by sizing and threshold swap, LVT and RVT first
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
@@ -286,6 +285,13 @@ proc drc_count {file} {
 set markers [drc_count $drc_file]
 puts "eco: $markers router DRC markers"
 
+# Save before the checks and extraction
+# Extraction drops the router's patches, so the database is written first, under a name
+# that becomes eco.odb only once the checks below pass. A stage that stops on them leaves it
+# to be read.
+set routed_file $out_dir/eco_unchecked.odb
+write_db $routed_file
+
 # Markers
 # A tear-up round of the nets at T12's 4 markers took 47 minutes and left 6, so this stage has no
 # such rounds: its markers go to sign-off. More than 5 above the routing stage's count means that
@@ -299,11 +305,6 @@ if {$markers > 0} { puts "eco: WARNING $markers DRC markers remain, see $drc_fil
 set antenna_nets [check_antennas -report_file $out_dir/eco_antenna.rpt]
 if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations, see $out_dir/eco_antenna.rpt" }
 
-# Save before extraction
-# Extraction drops the router's patches, so the database is written first, under a name
-# that becomes eco.odb only once the checks below pass.
-set routed_file $out_dir/eco_unchecked.odb
-write_db $routed_file
 
 # Extract and read the parasitics at each corner
 set spef_file $out_dir/eco.spef
