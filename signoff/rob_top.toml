@@ -84,6 +84,12 @@ reason = "IEEE 1149.1 resets the TAP asynchronously from TRST*; the test protoco
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizer is bypassed and the tester drives the core reset from rst_n; the test protocol sets rst_n while clk is stopped and holds it through both capture pulses, so the capture SDC leaves its paths untimed, and the scan simulation stops on any change of rst_n during the pulses"
+
+[[crossing]]
+scheme = "other"
 from = ["trst_n"]
 to = ["result_done_reg", "result_fail[*]_reg", "u_test_reset_sync.stage[*]_reg"]
 modes = ["capture"]
