@@ -420,6 +420,28 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      - not reached
      -
+   * - T14
+     - rob_top
+     - ``make top`` at commit 4b8334c: the new ECO stage on T13's routed
+       database, with a slew repair; stopped at 19:30 above its marker limit
+       before writing a database (R13)
+     - -17.0 (estimate before rerouting)
+     - -67
+     - +9.0 (FF)
+     -
+     - 13,290 after the first pass, 11 after the last
+     -
+   * - T15
+     - rob_top
+     - ``make top`` at commit 5fc41f6: the ECO stage without the slew
+       repair; routed and extracted about 21:00, GDS 21:01; sign-off OPEN,
+       24 passed, 22:25 (R13)
+     - -166.6 (-64.4 before rerouting)
+     - -2,509
+     - +9.0 (FF)
+     -
+     - 8,154 after the first pass, 1 after the last
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -432,7 +454,8 @@ the checks on T8's final netlists), ``r09_make_signoff.rst`` (the first
 from the first reset, partition R3 and its ECO trial, top T10),
 ``r11_top_spread.rst`` (the router probe on T10, narrow straps, the spread
 placement and top T11), ``r12_top_routed.rst`` (the bounded router in T12,
-setup repair at global route, top T13).
+setup repair at global route, top T13), ``r13_top_eco.rst`` (the top's
+timing ECO stage in T14 and T15, the capture-mode reset exception).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
 After P8, ``make loop-timing`` times the retire loop through the partition's
