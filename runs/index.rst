@@ -442,6 +442,17 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      - 8,154 after the first pass, 1 after the last
      -
+   * - R5, T16
+     - both
+     - ``make signoff`` at commit 538c065 from a clean checkout and an
+       empty build folder, 2026-12-24 23:24 to 2026-12-25 04:43: the
+       partition is R4 and the top T15, byte for byte (R14)
+     - -35.0 and -166.6
+     - -2,585 and -2,509
+     - +9.0 (top, FF)
+     -
+     - 0 and 1 left
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -455,7 +466,9 @@ from the first reset, partition R3 and its ECO trial, top T10),
 ``r11_top_spread.rst`` (the router probe on T10, narrow straps, the spread
 placement and top T11), ``r12_top_routed.rst`` (the bounded router in T12,
 setup repair at global route, top T13), ``r13_top_eco.rst`` (the top's
-timing ECO stage in T14 and T15, the capture-mode reset exception).
+timing ECO stage in T14 and T15, the capture-mode reset exception),
+``r14_make_signoff.rst`` (``make signoff`` from a clean checkout at commit
+538c065, and probes E7 to E9 on T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
 After P8, ``make loop-timing`` times the retire loop through the partition's
