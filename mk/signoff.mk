@@ -43,7 +43,10 @@ signoff-run-cluster:
 # The top's run, then the checks that read both levels' sign-off netlists and parasitics
 # The top's levels check reads the partition's run, which has ended by now. The checks run
 # with -k, so that one failing check leaves the others to run, and in CHECKS_JOBS jobs.
+# The top's run reads the bump feed points from its configuration, which must hold the floorplan's.
 signoff-levels:
+	$(call signoff_step,power_sources,$(FLOW_PYTHON) scripts/power_sources.py \
+	  --floorplan $(TOP_RUN_DIR)/power_sources.toml --config signoff/rob_top.toml)
 	$(call signoff_step,rob_top,signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 	$(call signoff_step,checks,$(MAKE) --no-print-directory -k -j$(CHECKS_JOBS) checks)
 

@@ -170,153 +170,196 @@ name = ["free_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.470]
 
-# Bump feed points on M9, written by flow/top/bumps.tcl
+# Bump feed points on M9, written by flow/top/bumps.tcl at the floorplan and copied here by
+# scripts/power_sources.py --write. make signoff fails when the two differ.
 [power]
 sources.VDD = [
-  ["M9", 47.280, 28.160],
-  ["M9", 47.280, 35.160],
-  ["M9", 47.280, 42.160],
-  ["M9", 42.080, 28.160],
-  ["M9", 42.080, 35.160],
-  ["M9", 42.080, 42.160],
-  ["M9", 36.880, 28.160],
-  ["M9", 36.880, 35.160],
-  ["M9", 36.880, 42.160],
-  ["M9", 47.280, 128.160],
-  ["M9", 47.280, 135.160],
-  ["M9", 47.280, 142.160],
-  ["M9", 42.080, 128.160],
-  ["M9", 42.080, 135.160],
-  ["M9", 42.080, 142.160],
-  ["M9", 36.880, 128.160],
-  ["M9", 36.880, 135.160],
-  ["M9", 36.880, 142.160],
-  ["M9", 94.080, 78.160],
-  ["M9", 94.080, 85.160],
-  ["M9", 94.080, 92.160],
-  ["M9", 88.880, 78.160],
-  ["M9", 88.880, 85.160],
-  ["M9", 88.880, 92.160],
-  ["M9", 83.680, 78.160],
-  ["M9", 83.680, 85.160],
-  ["M9", 83.680, 92.160],
-  ["M9", 94.080, 178.160],
-  ["M9", 94.080, 185.160],
-  ["M9", 94.080, 192.160],
-  ["M9", 88.880, 178.160],
-  ["M9", 88.880, 185.160],
-  ["M9", 88.880, 192.160],
-  ["M9", 83.680, 178.160],
-  ["M9", 83.680, 185.160],
-  ["M9", 83.680, 192.160],
-  ["M9", 146.080, 28.160],
-  ["M9", 146.080, 35.160],
-  ["M9", 146.080, 42.160],
-  ["M9", 140.880, 28.160],
-  ["M9", 140.880, 35.160],
-  ["M9", 140.880, 42.160],
-  ["M9", 135.680, 28.160],
-  ["M9", 135.680, 35.160],
-  ["M9", 135.680, 42.160],
-  ["M9", 146.080, 128.160],
-  ["M9", 146.080, 135.160],
-  ["M9", 146.080, 142.160],
-  ["M9", 140.880, 128.160],
-  ["M9", 140.880, 135.160],
-  ["M9", 140.880, 142.160],
-  ["M9", 135.680, 128.160],
-  ["M9", 135.680, 135.160],
-  ["M9", 135.680, 142.160],
-  ["M9", 198.080, 78.160],
-  ["M9", 198.080, 85.160],
-  ["M9", 198.080, 92.160],
-  ["M9", 192.880, 78.160],
-  ["M9", 192.880, 85.160],
-  ["M9", 192.880, 92.160],
-  ["M9", 187.680, 78.160],
-  ["M9", 187.680, 85.160],
-  ["M9", 187.680, 92.160],
-  ["M9", 198.080, 178.160],
-  ["M9", 198.080, 185.160],
-  ["M9", 198.080, 192.160],
-  ["M9", 192.880, 178.160],
-  ["M9", 192.880, 185.160],
-  ["M9", 192.880, 192.160],
-  ["M9", 187.680, 178.160],
-  ["M9", 187.680, 185.160],
-  ["M9", 187.680, 192.160]
+  ["M9", 31.680, 30.320],
+  ["M9", 31.680, 37.320],
+  ["M9", 31.680, 44.320],
+  ["M9", 26.480, 30.320],
+  ["M9", 26.480, 37.320],
+  ["M9", 26.480, 44.320],
+  ["M9", 21.280, 30.320],
+  ["M9", 21.280, 37.320],
+  ["M9", 21.280, 44.320],
+  ["M9", 31.680, 130.320],
+  ["M9", 31.680, 137.320],
+  ["M9", 31.680, 144.320],
+  ["M9", 26.480, 130.320],
+  ["M9", 26.480, 137.320],
+  ["M9", 26.480, 144.320],
+  ["M9", 21.280, 130.320],
+  ["M9", 21.280, 137.320],
+  ["M9", 21.280, 144.320],
+  ["M9", 83.680, 80.320],
+  ["M9", 83.680, 87.320],
+  ["M9", 83.680, 94.320],
+  ["M9", 78.480, 80.320],
+  ["M9", 78.480, 87.320],
+  ["M9", 78.480, 94.320],
+  ["M9", 73.280, 80.320],
+  ["M9", 73.280, 87.320],
+  ["M9", 73.280, 94.320],
+  ["M9", 83.680, 180.320],
+  ["M9", 83.680, 187.320],
+  ["M9", 83.680, 194.320],
+  ["M9", 78.480, 180.320],
+  ["M9", 78.480, 187.320],
+  ["M9", 78.480, 194.320],
+  ["M9", 73.280, 180.320],
+  ["M9", 73.280, 187.320],
+  ["M9", 73.280, 194.320],
+  ["M9", 130.480, 30.320],
+  ["M9", 130.480, 37.320],
+  ["M9", 130.480, 44.320],
+  ["M9", 125.280, 30.320],
+  ["M9", 125.280, 37.320],
+  ["M9", 125.280, 44.320],
+  ["M9", 120.080, 30.320],
+  ["M9", 120.080, 37.320],
+  ["M9", 120.080, 44.320],
+  ["M9", 130.480, 130.320],
+  ["M9", 130.480, 137.320],
+  ["M9", 130.480, 144.320],
+  ["M9", 125.280, 130.320],
+  ["M9", 125.280, 137.320],
+  ["M9", 125.280, 144.320],
+  ["M9", 120.080, 130.320],
+  ["M9", 120.080, 137.320],
+  ["M9", 120.080, 144.320],
+  ["M9", 182.480, 80.320],
+  ["M9", 182.480, 87.320],
+  ["M9", 182.480, 94.320],
+  ["M9", 177.280, 80.320],
+  ["M9", 177.280, 87.320],
+  ["M9", 177.280, 94.320],
+  ["M9", 172.080, 80.320],
+  ["M9", 172.080, 87.320],
+  ["M9", 172.080, 94.320],
+  ["M9", 182.480, 180.320],
+  ["M9", 182.480, 187.320],
+  ["M9", 182.480, 194.320],
+  ["M9", 177.280, 180.320],
+  ["M9", 177.280, 187.320],
+  ["M9", 177.280, 194.320],
+  ["M9", 172.080, 180.320],
+  ["M9", 172.080, 187.320],
+  ["M9", 172.080, 194.320],
+  ["M9", 234.480, 30.320],
+  ["M9", 234.480, 37.320],
+  ["M9", 234.480, 44.320],
+  ["M9", 229.280, 30.320],
+  ["M9", 229.280, 37.320],
+  ["M9", 229.280, 44.320],
+  ["M9", 224.080, 30.320],
+  ["M9", 224.080, 37.320],
+  ["M9", 224.080, 44.320],
+  ["M9", 234.480, 130.320],
+  ["M9", 234.480, 137.320],
+  ["M9", 234.480, 144.320],
+  ["M9", 229.280, 130.320],
+  ["M9", 229.280, 137.320],
+  ["M9", 229.280, 144.320],
+  ["M9", 224.080, 130.320],
+  ["M9", 224.080, 137.320],
+  ["M9", 224.080, 144.320]
 ]
 sources.VSS = [
-  ["M9", 44.680, 78.160],
-  ["M9", 44.680, 85.160],
-  ["M9", 44.680, 92.160],
-  ["M9", 39.480, 78.160],
-  ["M9", 39.480, 85.160],
-  ["M9", 39.480, 92.160],
-  ["M9", 34.280, 78.160],
-  ["M9", 34.280, 85.160],
-  ["M9", 34.280, 92.160],
-  ["M9", 44.680, 178.160],
-  ["M9", 44.680, 185.160],
-  ["M9", 44.680, 192.160],
-  ["M9", 39.480, 178.160],
-  ["M9", 39.480, 185.160],
-  ["M9", 39.480, 192.160],
-  ["M9", 34.280, 178.160],
-  ["M9", 34.280, 185.160],
-  ["M9", 34.280, 192.160],
-  ["M9", 96.680, 28.160],
-  ["M9", 96.680, 35.160],
-  ["M9", 96.680, 42.160],
-  ["M9", 91.480, 28.160],
-  ["M9", 91.480, 35.160],
-  ["M9", 91.480, 42.160],
-  ["M9", 86.280, 28.160],
-  ["M9", 86.280, 35.160],
-  ["M9", 86.280, 42.160],
-  ["M9", 96.680, 128.160],
-  ["M9", 96.680, 135.160],
-  ["M9", 96.680, 142.160],
-  ["M9", 91.480, 128.160],
-  ["M9", 91.480, 135.160],
-  ["M9", 91.480, 142.160],
-  ["M9", 86.280, 128.160],
-  ["M9", 86.280, 135.160],
-  ["M9", 86.280, 142.160],
-  ["M9", 148.680, 78.160],
-  ["M9", 148.680, 85.160],
-  ["M9", 148.680, 92.160],
-  ["M9", 143.480, 78.160],
-  ["M9", 143.480, 85.160],
-  ["M9", 143.480, 92.160],
-  ["M9", 138.280, 78.160],
-  ["M9", 138.280, 85.160],
-  ["M9", 138.280, 92.160],
-  ["M9", 148.680, 178.160],
-  ["M9", 148.680, 185.160],
-  ["M9", 148.680, 192.160],
-  ["M9", 143.480, 178.160],
-  ["M9", 143.480, 185.160],
-  ["M9", 143.480, 192.160],
-  ["M9", 138.280, 178.160],
-  ["M9", 138.280, 185.160],
-  ["M9", 138.280, 192.160],
-  ["M9", 195.480, 28.160],
-  ["M9", 195.480, 35.160],
-  ["M9", 195.480, 42.160],
-  ["M9", 190.280, 28.160],
-  ["M9", 190.280, 35.160],
-  ["M9", 190.280, 42.160],
-  ["M9", 185.080, 28.160],
-  ["M9", 185.080, 35.160],
-  ["M9", 185.080, 42.160],
-  ["M9", 195.480, 128.160],
-  ["M9", 195.480, 135.160],
-  ["M9", 195.480, 142.160],
-  ["M9", 190.280, 128.160],
-  ["M9", 190.280, 135.160],
-  ["M9", 190.280, 142.160],
-  ["M9", 185.080, 128.160],
-  ["M9", 185.080, 135.160],
-  ["M9", 185.080, 142.160]
+  ["M9", 34.280, 80.320],
+  ["M9", 34.280, 87.320],
+  ["M9", 34.280, 94.320],
+  ["M9", 29.080, 80.320],
+  ["M9", 29.080, 87.320],
+  ["M9", 29.080, 94.320],
+  ["M9", 23.880, 80.320],
+  ["M9", 23.880, 87.320],
+  ["M9", 23.880, 94.320],
+  ["M9", 34.280, 180.320],
+  ["M9", 34.280, 187.320],
+  ["M9", 34.280, 194.320],
+  ["M9", 29.080, 180.320],
+  ["M9", 29.080, 187.320],
+  ["M9", 29.080, 194.320],
+  ["M9", 23.880, 180.320],
+  ["M9", 23.880, 187.320],
+  ["M9", 23.880, 194.320],
+  ["M9", 81.080, 30.320],
+  ["M9", 81.080, 37.320],
+  ["M9", 81.080, 44.320],
+  ["M9", 75.880, 30.320],
+  ["M9", 75.880, 37.320],
+  ["M9", 75.880, 44.320],
+  ["M9", 70.680, 30.320],
+  ["M9", 70.680, 37.320],
+  ["M9", 70.680, 44.320],
+  ["M9", 81.080, 130.320],
+  ["M9", 81.080, 137.320],
+  ["M9", 81.080, 144.320],
+  ["M9", 75.880, 130.320],
+  ["M9", 75.880, 137.320],
+  ["M9", 75.880, 144.320],
+  ["M9", 70.680, 130.320],
+  ["M9", 70.680, 137.320],
+  ["M9", 70.680, 144.320],
+  ["M9", 133.080, 80.320],
+  ["M9", 133.080, 87.320],
+  ["M9", 133.080, 94.320],
+  ["M9", 127.880, 80.320],
+  ["M9", 127.880, 87.320],
+  ["M9", 127.880, 94.320],
+  ["M9", 122.680, 80.320],
+  ["M9", 122.680, 87.320],
+  ["M9", 122.680, 94.320],
+  ["M9", 133.080, 180.320],
+  ["M9", 133.080, 187.320],
+  ["M9", 133.080, 194.320],
+  ["M9", 127.880, 180.320],
+  ["M9", 127.880, 187.320],
+  ["M9", 127.880, 194.320],
+  ["M9", 122.680, 180.320],
+  ["M9", 122.680, 187.320],
+  ["M9", 122.680, 194.320],
+  ["M9", 185.080, 30.320],
+  ["M9", 185.080, 37.320],
+  ["M9", 185.080, 44.320],
+  ["M9", 179.880, 30.320],
+  ["M9", 179.880, 37.320],
+  ["M9", 179.880, 44.320],
+  ["M9", 174.680, 30.320],
+  ["M9", 174.680, 37.320],
+  ["M9", 174.680, 44.320],
+  ["M9", 169.480, 30.320],
+  ["M9", 169.480, 37.320],
+  ["M9", 169.480, 44.320],
+  ["M9", 185.080, 130.320],
+  ["M9", 185.080, 137.320],
+  ["M9", 185.080, 144.320],
+  ["M9", 179.880, 130.320],
+  ["M9", 179.880, 137.320],
+  ["M9", 179.880, 144.320],
+  ["M9", 174.680, 130.320],
+  ["M9", 174.680, 137.320],
+  ["M9", 174.680, 144.320],
+  ["M9", 169.480, 130.320],
+  ["M9", 169.480, 137.320],
+  ["M9", 169.480, 144.320],
+  ["M9", 231.880, 80.320],
+  ["M9", 231.880, 87.320],
+  ["M9", 231.880, 94.320],
+  ["M9", 226.680, 80.320],
+  ["M9", 226.680, 87.320],
+  ["M9", 226.680, 94.320],
+  ["M9", 221.480, 80.320],
+  ["M9", 221.480, 87.320],
+  ["M9", 221.480, 94.320],
+  ["M9", 231.880, 180.320],
+  ["M9", 231.880, 187.320],
+  ["M9", 231.880, 194.320],
+  ["M9", 226.680, 180.320],
+  ["M9", 226.680, 187.320],
+  ["M9", 226.680, 194.320],
+  ["M9", 221.480, 180.320],
+  ["M9", 221.480, 187.320],
+  ["M9", 221.480, 194.320]
 ]
