@@ -137,7 +137,7 @@ test or run that covers it. Test names are the testbench runs
      - High
      - A third rule for rename: flush_valid for F comes no later than the
        cycle of F's writeback. The top caps retirement at the boundary from
-       the next cycle. The testbench asserts the rule.
+       the second cycle after the flush (F3). The testbench asserts the rule.
      - Run ``flush``: a flush in the cycle of F's writeback with younger
        entries already done.
    * - S3
@@ -235,3 +235,30 @@ test or run that covers it. Test names are the testbench runs
      - None needed: disp_ready holds the first lanes until t+5, two cycles
        of margin over the earliest safe cycle (t+3).
      - Window model variants at six entries.
+   * - F3
+     - No failing case found. The flush inputs missed setup at SS into the
+       merger's flush_room by 179.9 ps in run T15, so the merger now takes
+       its cap only from the flush control's registered boundary, and
+       retirement is capped at F from cycle f+2 rather than f+1. A
+       writeback in cycle w shows in head_done from w+2 at the soonest,
+       through the writeback register and a head or loading slot (the rear
+       slots and the status array give w+3), and no entry retires ahead of
+       an older one. Nothing younger than F can therefore retire while
+       flush_valid comes no later than w. The flush control's stay is high
+       in every cycle f+1, because the send of that cycle is still
+       outstanding. Consecutive and merged flushes, a new flush during a
+       flush, an exception detected in the flush cycle, F as the oldest
+       entry, covered, the exception report and the credit returns behave
+       as before.
+     - Low
+     - None needed in the RTL. The one cycle of margin that S2 left is
+       gone, so a flush in w+1 now lets younger entries retire with F. The
+       Flush section of the interface gives the cap from f+2. The paths from
+       flush_seq into the flush control's boundary register, which missed
+       setup by up to 106.4 ps in T15, must close without a further cycle,
+       because a cap from f+3 breaks the rule.
+     - Run ``flush``: a flush in the cycle of F's writeback with younger
+       entries done, which fails at once with the cap moved to f+3. Every
+       testbench run gives the same trace as before the change (all twelve
+       runs at seed 1, and ``flush``, ``exception``, ``random``, ``wrap``
+       and ``refill`` at seeds 2 to 21).

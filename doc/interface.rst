@@ -250,9 +250,11 @@ cycle f, wherever they are: in the clusters, in their dispatch lanes and in
 the top's dispatch register. F itself stays. Rename keeps these rules:
 
 * F is an entry of a group accepted before cycle f that has not retired.
-* ``flush_valid`` for F is presented no later than the cycle of F's writeback.
-  The top caps retirement at the boundary from cycle f+1, so a later flush
-  could find younger entries already retired.
+* ``flush_valid`` for F is presented no later than the cycle of F's first
+  writeback. The top caps retirement at the boundary from cycle f+2. That is
+  in time because a writeback in cycle w sets the entry's ``head_done`` no
+  earlier than w+2, and a later flush could find younger entries already
+  retired.
 
 After the flush the next entry that rename sends has sequence number F+1, and
 each cluster's next index is the index of its oldest cleared entry, or is

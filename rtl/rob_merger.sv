@@ -9,8 +9,6 @@ module rob_merger (
   input  logic [63:0]  head_cause,
   input  logic [735:0] head_entry,
   input  logic [3:0]   retire_width,
-  input  logic         flush_valid,
-  input  logic [11:0]  flush_seq,
   input  logic         flush_busy,
   input  logic         flush_stay,
   input  logic [11:0]  flush_boundary,
@@ -38,7 +36,6 @@ module rob_merger (
   logic [7:0]  filled;
   logic [7:0]  open;
   logic [11:0] boundary_distance;
-  logic [11:0] request_distance;
   logic [15:0] room_at;
   logic [7:0]  flush_room;
   logic [7:0]  flush_room_next;
@@ -116,9 +113,8 @@ module rob_merger (
     end
   end
 
-  // Measure both boundaries from the pointer
+  // Measure the boundary from the pointer
   assign boundary_distance = flush_boundary - pointer;
-  assign request_distance = flush_seq - pointer;
 
   // Report the oldest entry when it is done with an exception and no flush covers it
   assign covered = flush_busy & boundary_distance[11] & (boundary_distance[10:0] != '0);
@@ -146,12 +142,14 @@ module rob_merger (
   end
 
   // Find for the next cycle the slots that are not younger than the boundary
-  // Slot j then holds pointer + count + j. Both boundaries are measured from the present pointer,
-  // so that the count only selects, and the older boundary wins by the AND of both caps.
+  // Slot j then holds pointer + count + j. The boundary is measured from the present pointer, so
+  // that the count only selects. The cap takes the flush from the boundary register, in the second
+  // cycle after flush_valid. Rename presents flush_valid no later than F's writeback, which is
+  // registered at the partition's port and again in its head slot, so F is done at the merger two
+  // cycles after its writeback at the soonest, and nothing younger retires before F.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       room_at[i] = !(flush_stay && (boundary_distance[11] || boundary_distance[10:0] < 11'(i)));
-      room_at[i] = room_at[i] && !(flush_valid && (request_distance[11] || request_distance[10:0] < 11'(i)));
     end
     for (int j = 0; j < 8; j++) begin
       flush_room_next[j] = 1'b0;

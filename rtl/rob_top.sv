@@ -317,8 +317,6 @@ module rob_top (
     .head_cause     (head_cause),
     .head_entry     (head_entry),
     .retire_width   (retire_width),
-    .flush_valid    (flush_valid),
-    .flush_seq      (flush_seq),
     .flush_busy     (flush_busy),
     .flush_stay     (flush_stay),
     .flush_boundary (flush_boundary),

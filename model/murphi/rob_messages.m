@@ -591,7 +591,10 @@ ruleset s: Seq; exc: boolean do
 end;
 
 -- present an external flush
--- F is in flight and its writeback has not been taken yet.
+-- F is in flight and its writeback has not been taken yet. The cap on retirement
+-- starts here, with the notice, although the top applies it only from the second
+-- cycle after flush_valid. No retirement of the design is lost by that, because
+-- F is not done at the merger before then, so nothing younger can retire either.
 ruleset f: Seq; late: Late do
   rule "external flush"
     ghost[f].life = Live & !ghost[f].taken

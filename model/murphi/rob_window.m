@@ -139,12 +139,24 @@ begin
 end;
 
 -- check the top's cap
--- Until flush_done the top retires nothing younger than a boundary.
+-- From the cycle after a flush until its flush_done the top retires nothing
+-- younger than the boundary. The cap comes from the top's boundary register, so
+-- it misses the flush cycle itself.
 function capped(retire: HeadCount): boolean;
 begin
   return (!request.valid | retire <= request.keep)
          & (!clearing.valid | retire <= clearing.keep)
          & (!answer.valid | retire <= answer.keep);
+end;
+
+-- check the boundary entry
+-- F is the entry at position keep - 1 and can still be in the lane register.
+-- Rename presents the flush no later than F's writeback at the port, and the
+-- partition takes a writeback a cycle after the port, so F is not done at the
+-- start of the flush cycle.
+function boundaryOpen(keep: Position): boolean;
+begin
+  return keep >= 1 & (keep > occupied | !status[indexAdd(head, keep - 1)].done);
 end;
 
 -- count credits still in flush_freed
@@ -312,6 +324,7 @@ procedure cycle(dispatch: LaneCount; wb: WbKind; target: Index; flush: boolean; 
     for k := 0 to HEADS - 1 do
       if k < retire then
         assert victim[(head + k) % ENTRIES] = 0 "an entry younger than a flush boundary retires";
+        assert !flush | k < keep "an entry younger than a flush boundary retires";
       end;
     end;
 
@@ -589,10 +602,16 @@ end;
 -- The top kills the lanes that it drives in this cycle, because they hold only
 -- entries younger than the boundary. A flush that follows another one within
 -- three cycles carries the merged, older boundary.
-ruleset wb: WbKind; target: Index; keep: Position; retire: HeadCount do
+-- The top's cap for this flush starts in the next cycle, and in this cycle F,
+-- which is not done at the merger, holds back the younger entries. With inside
+-- set, F is an entry of this partition, and only the window keeps the younger
+-- entries from retiring. Otherwise F is in another partition, which takes its
+-- writebacks through the same two registers, so nothing from keep on retires.
+ruleset wb: WbKind; target: Index; keep: Position; inside: boolean; retire: HeadCount do
   rule "flush cycle"
     keep <= held()
-    & retire <= keep
+    & (inside -> boundaryOpen(keep))
+    & (inside | retire <= keep)
     & (!request.valid | keep <= request.keep)
     & (!clearing.valid | keep <= clearing.keep)
     & wbAllowed(wb, target)
