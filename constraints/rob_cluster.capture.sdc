@@ -25,6 +25,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
+# Heads, at the loads that the top hangs on them
+# Each is the largest load of its port over the four copies in run T15, plus 20% (doc/plan.rst).
+set_load 48 [get_ports head_entry*]
+set_load 47 [get_ports head_valid*]
+set_load 33 [get_ports head_done*]
+set_load 32 [get_ports head_exc*]
+set_load 24 [get_ports head_cause*]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set port_clock [at_mean_arrival clk]

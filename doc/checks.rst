@@ -28,7 +28,7 @@ CHECKS_CLUSTER_PARASITICS      ``build/signoff/rob_cluster/parasitics``
 CHECKS_TOP_ODB                 ``build/rob_top/final.odb``
 CHECKS_CLUSTER_ODB             ``build/rob_cluster/final.odb``
 CHECKS_MODES, CHECKS_CORNERS   ``func shift capture bist``, ``SS FF``
-CHECKS_SLVT_LIMIT              25 (percent)
+CHECKS_SLVT_LIMIT              10 (percent)
 CHECKS_BIST_MASK               ``ffffff`` (fail-bit positions to seed)
 =============================  ===================================================
 
@@ -97,7 +97,9 @@ SLVT share
 
 ``make checks-vt`` runs ``scripts/check_vt.py`` on both netlists. It counts
 the standard cells of each flavor and fails a level whose SLVT share is
-above ``CHECKS_SLVT_LIMIT``. Taps, fillers and decaps are not counted.
+above ``CHECKS_SLVT_LIMIT``, the project's budget of 10% (doc/plan.rst,
+Threshold voltage), which lies under the specification's 25%. Taps, fillers
+and decaps are not counted.
 
 Floorplan
 ---------

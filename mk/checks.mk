@@ -22,7 +22,7 @@ CHECKS_CLOCKS ?= ideal
 endif
 CHECKS_TOP_ODB ?= $(BUILD)/rob_top/$(CHECKS_FROM).odb
 CHECKS_CLUSTER_ODB ?= $(BUILD)/rob_cluster/$(CHECKS_FROM).odb
-CHECKS_SLVT_LIMIT ?= 25
+CHECKS_SLVT_LIMIT ?= 10
 CHECKS_MODES ?= func shift capture bist
 CHECKS_CORNERS ?= SS FF
 CHECKS_STA := sta -no_init -no_splash -threads 1 -exit

@@ -213,6 +213,14 @@ repair_design
 repair_timing -setup -max_passes 5 -repair_tns 20 -max_utilization 90
 step_done "repair_timing -setup"
 
+# Repair what is left with SLVT, within the budget that the ECO stage checks
+if {[worst_slack -max] < 0} {
+  unset_dont_use $slvt_cells
+  repair_timing -setup -max_passes 5 -repair_tns 100 -max_utilization 90
+  set_dont_use $slvt_cells
+  step_done "repair_timing -setup with SLVT"
+}
+
 # Repair hold at both corners
 # The margin covers the step from estimated to extracted wires and the flat timing at the top.
 repair_timing -hold -hold_margin 10 -max_utilization 90 -max_buffer_percent 20

@@ -151,8 +151,8 @@ if {$hold_now < $hold_target} {
 }
 corner_report "after repair"
 
-# Stop above the SLVT share limit
-set slvt_limit 25.0
+# Stop above the SLVT budget
+set slvt_limit 10.0
 proc slvt_share {} {
   set total 0
   set slvt 0

@@ -109,14 +109,15 @@ repair_timing -setup -max_passes 10 -repair_tns 50 -max_utilization 90
 step_done "repair_timing LVT and RVT"
 
 # Repair what is left with SLVT as well
+# The failing paths may take SLVT up to the project's budget of 10% of the cells (doc/plan.rst).
 if {[worst_slack -max] < 0} {
   unset_dont_use $slvt_cells
-  repair_timing -setup -max_passes 5 -repair_tns 0 -max_utilization 90
+  repair_timing -setup -max_passes 5 -repair_tns 100 -max_utilization 90
   set_dont_use $slvt_cells
   step_done "repair_timing with SLVT"
 }
 
-# Stop when SLVT passes a quarter of the cells
+# Stop when SLVT passes its budget
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -127,7 +128,7 @@ foreach inst [$block getInsts] {
 }
 set slvt_share [expr {100.0 * $slvt / $cells}]
 puts [format "place: %d of %d cells are SLVT (%.1f%%)" $slvt $cells $slvt_share]
-if {$slvt_share > 25.0} { error [format "place: SLVT share %.1f%% is over 25%%" $slvt_share] }
+if {$slvt_share > 10.0} { error [format "place: SLVT share %.1f%% is over its budget of 10%%" $slvt_share] }
 
 # Legalize
 detailed_placement
