@@ -81,24 +81,29 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# Place the partitions' tap at the merger
-set xs {}
-set ys {}
-foreach inst [$block getInsts] {
-  if {![string match u_merger.* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  lappend xs $x
-  lappend ys $y
+# Place the partitions' tap at the centre of their four clock pins
+# Twelve of the retire loop's sixteen launch and capture pairs lie in different copies, so the tap
+# must give the four branches the same length. At the merger's centroid (run T15) the pins arrived
+# 193.7 to 234.0 ps.
+set pin_xs {}
+set pin_ys {}
+foreach iterm $partition_pins {
+  lassign [iterm_centre $iterm] x y
+  lappend pin_xs $x
+  lappend pin_ys $y
 }
-if {![llength $xs]} { error "cts: no cell under u_merger" }
-set tap_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-set tap_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+set tap_x [expr {[tcl::mathop::+ {*}$pin_xs] / 4.0}]
+set tap_y [expr {[tcl::mathop::+ {*}$pin_ys] / 4.0}]
 set tap [new_cell BUFx16f_ASAP7_75t_L clk_partition_tap $tap_x $tap_y]
 set tap_net [new_clock_net clk_partition]
 [$tap findITerm A] connect $core_clk
 [$tap findITerm Y] connect $tap_net
 foreach iterm $partition_pins { $iterm connect $tap_net }
 puts [format "cts: partition tap at (%.1f, %.1f) um on the root net" $tap_x $tap_y]
+foreach iterm $partition_pins x $pin_xs y $pin_ys {
+  puts [format "cts: %s clock pin at (%.1f, %.1f) um, %.1f um from the tap" [[$iterm getInst] getName] \
+    $x $y [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+}
 
 # Hang each PC macro on a buffer beside the nearest leaf buffer
 # The new buffer shares the input of the buffer that drives the leaf buffer, so the macro is clocked
@@ -237,10 +242,15 @@ set report [open $report_file w]
 lassign [arrival_spread $register_pins] register_mean register_min register_max
 puts $report [format "partition_latency_ps %.1f" $partition_latency]
 puts $report [format "register_late_arrival_ps mean %.1f min %.1f max %.1f" $register_mean $register_min $register_max]
+set partition_arrivals {}
 foreach pin $partition_sta_pins {
+  set late [late_clock_arrival $pin]
+  lappend partition_arrivals $late
   puts $report [format "partition_pin %s late_ps %.1f early_ps %.1f" [get_full_name $pin] \
-    [late_clock_arrival $pin] [early_clock_arrival $pin]]
+    $late [early_clock_arrival $pin]]
 }
+puts $report [format "partition_pin_spread_ps %.1f" \
+  [expr {[tcl::mathfunc::max {*}$partition_arrivals] - [tcl::mathfunc::min {*}$partition_arrivals]}]]
 foreach inst [lmap name $macro_names { $block findInst $name }] {
   set pin [get_pins [$inst getName]/wclk]
   puts $report [format "macro_pin %s late_ps %.1f" [get_full_name $pin] [late_clock_arrival $pin]]
@@ -279,7 +289,7 @@ repair_timing -setup -max_passes 10 -repair_tns 50 -max_utilization 80
 if {[worst_slack -max] < 0} {
   puts "cts: repairing setup with SLVT"
   unset_dont_use $slvt_cells
-  repair_timing -setup -max_passes 5 -repair_tns 0 -max_utilization 80
+  repair_timing -setup -max_passes 5 -repair_tns 100 -max_utilization 80
   set_dont_use $slvt_cells
 }
 if {[worst_slack -min] < 0} {

@@ -152,8 +152,8 @@ if {$hold_now < $hold_target} {
 }
 set repaired [corner_report "after repair"]
 
-# Stop above the SLVT share limit
-set slvt_limit 25.0
+# Stop above the SLVT budget
+set slvt_limit 10.0
 set share [slvt_share]
 puts [format "eco: SLVT share %.1f%%" $share]
 if {$share > $slvt_limit} { error "eco: SLVT share $share% is above $slvt_limit%" }

@@ -107,10 +107,11 @@ estimate_parasitics -placement
 repair_timing -setup -max_passes 10 -repair_tns 50 -max_utilization 80
 
 # Repair what is left with SLVT as well
+# The failing paths may take SLVT up to the project's budget of 10% of the cells (doc/plan.rst).
 if {[worst_slack -max] < 0} {
   puts "place: repairing setup with SLVT"
   unset_dont_use $slvt_cells
-  repair_timing -setup -max_passes 5 -repair_tns 0 -max_utilization 80
+  repair_timing -setup -max_passes 5 -repair_tns 100 -max_utilization 80
   set_dont_use $slvt_cells
 }
 
@@ -162,8 +163,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 puts [format "place: setup slack %.1f ps, TNS %.1f ps, hold slack %.1f ps, %d cells on %.1f%% of the rows, %.1f%% SLVT" \
   $setup_slack $setup_tns $hold_slack $cell_count [expr {100 * $cell_area / $row_area}] $slvt_share]
 
-# Stop when SLVT passes a quarter of the cells
-if {$slvt_share > 25.0} { error [format "place: SLVT share %.1f%% is over 25%%" $slvt_share] }
+# Stop when SLVT passes its budget
+if {$slvt_share > 10.0} { error [format "place: SLVT share %.1f%% is over its budget of 10%%" $slvt_share] }
 
 write_db $out_dir/place.odb
 puts "place: wrote $out_dir/place.odb"

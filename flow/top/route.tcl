@@ -43,9 +43,14 @@ write_db $out_dir/route_global.odb
 # routes first and only their changed nets are routed again incrementally.
 # The hold margin is 10 ps: with 5, T8's sign-off read -4.7 ps at FF on disp_entry into the slot
 # registers.
+# Slew and capacitance are repaired 30% and 20% inside their limits. Extracted nets of 10 to 40 fF
+# in run T15 came out 1.19 to 1.26 times the capacitance of their global-route estimates.
+# Wires are not cut to a length here or at placement: cut at 100 um at placement and after the
+# tree (a trial on R4's views), the top overflowed 247 times at global route against 0 without,
+# and SS fell to -604.9 ps on detoured nets.
 puts "route: repairing slew and capacitance at global route"
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup, by sizing and threshold swap first and then with buffering, cloning and load splitting
@@ -132,11 +137,16 @@ puts $report "antenna_nets $antenna_nets"
 report_corners route $report
 lassign [arrival_spread [top_register_clock_pins]] register_mean register_min register_max
 puts $report [format "register_late_arrival_ps mean %.1f min %.1f max %.1f" $register_mean $register_min $register_max]
+set partition_arrivals {}
 foreach inst {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
   set pin [get_pins $inst/clk]
+  set late [late_clock_arrival $pin]
+  lappend partition_arrivals $late
   puts $report [format "partition_pin %s late_ps %.1f early_ps %.1f" [get_full_name $pin] \
-    [late_clock_arrival $pin] [early_clock_arrival $pin]]
+    $late [early_clock_arrival $pin]]
 }
+puts $report [format "partition_pin_spread_ps %.1f" \
+  [expr {[tcl::mathfunc::max {*}$partition_arrivals] - [tcl::mathfunc::min {*}$partition_arrivals]}]]
 puts $report [format "slvt_share_pct %.1f" [slvt_share]]
 close $report
 report_clock_skew -setup >> $report_file
