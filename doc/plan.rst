@@ -79,9 +79,54 @@ cluster's four oldest entries was accepted in cycle t-5 or earlier, it is a
 head in cycle t. This is the partition's throughput rule, which the window
 model proves and the testbench asserts.
 
-The partition is planned at about 22,000 cells and the top's own logic at
-about 16,000. Sign-off allows 1.5 times the planned count in the synthesized
-netlist.
+The first estimates were about 22,000 cells for the partition and 16,000 for
+the top's own logic, or 104,000 for the four partitions and the top. The
+specification sets the count at twice those figures, 44,000 cells for the
+partition and 32,000 for the top. Sign-off takes that count as the planned
+size and allows 1.5 times it in the synthesized netlist, buffers and ties
+aside (66,000 and 48,000). Placed cells are not held to it. The table below
+gives the counts of runs R4 and T15, and R14 rebuilt both levels to the same
+netlists. At 30,195 cells the top's synthesized netlist is within about 6%
+of the specification's 32,000, and its 26,257 cells without buffers and ties
+are 55% of the sign-off bar.
+
+Synthesis is flat, so the top's cells were counted by module in a synthesis
+of T15's RTL with the hierarchy kept. The committed register map takes about
+10,200 of them, because its 64 entries of 9 bits are written by eight lanes
+and read by eight. The dispatch register and router take about 6,100, the
+merger 5,900, the PC table's write select 3,100 and the retire stage 2,100.
+The eight PC banks, the BIST engine, the credits, the TAP and the rest take
+3,500 together. These module counts add up to 30,857, which is 2% more than
+the flat netlist, because flat synthesis shares logic across the modules.
+
+After the clock tree, repair and the timing ECO, the four partitions and the
+top hold 138,291 placed cells, a third more than the 104,000 first
+estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 20 20
+
+   * - Level
+     - First estimate
+     - Specification
+     - Synthesized (buffers and ties aside)
+     - Placed, taps and fill aside
+   * - Partition (R4)
+     - 22,000
+     - 44,000
+     - 24,501 (22,041)
+     - 25,218
+   * - Top's own logic (T15)
+     - 16,000
+     - 32,000
+     - 30,195 (26,257)
+     - 37,419
+   * - Four partitions and the top
+     - 104,000
+     - 208,000
+     - 128,199 (114,421)
+     - 138,291
 
 The partition's core is sized from 54% starting utilization with the banks
 and their halos: 69.88 x 91.80 um of core and a die of 72.04 x 93.96 um
@@ -118,8 +163,13 @@ Partition capture (pin, buffer, select)       220 ps
 ============================================  ==========
 
 The head and count flops are LVT. The four partitions' clock pins are fed
-from one tap of the top's tree near the merger, and the top balances its own
-flops to the partitions' insertion delay. Sign-off does not time across the
+from one tap of the top's tree, placed at the centre of the four pins so that
+its four branches have the same length, and the top balances its own flops to
+the partitions' insertion delay. The tap first stood at the centroid of the
+merger's cells, and in run T15 the four pins arrived 193.7 to 234.0 ps, a
+spread that enters the loop in full against the 55 ps above. The clock
+reports of the top's tree and routing stages give the spread
+(``partition_pin_spread_ps``), which should stay at 10 ps or less. Sign-off does not time across the
 boundary, so the project's flat timing script times the loop at SS and FF
 with each copy's parasitics.
 
@@ -200,7 +250,39 @@ Minimum delays are 0 ps on every port. Hold across the boundary is timed at
 the top through the partition's fast view, and by the flat timing script.
 Shift mode keeps the same figures against its 20 ns clock. The driver is
 BUFx2_ASAP7_75t_R on every input and the load 8 fF on every output, as at the
-top.
+top, except on the heads.
+
+The heads carry the top's load. In run T15 the top hung up to 39.9 fF on a
+``head_entry`` pin (the merger's compare and payload select, 100 um and more
+of wire), while the partition had sized its head drivers for 8 fF, and one
+BUFx3 on ``u_cluster0`` drove 39.3 fF at 219.7 ps of slew into the loop. Each
+head port takes the largest load that T15's routed parasitics give on any of
+its bits in any copy, plus 20% for a later top placement. The figures come
+from ``report_net`` at SS on each ``u_cluster*/head_*`` pin of T15's ECO
+database.
+
+==============  ===============  ========
+Port            Largest in T15   Load
+==============  ===============  ========
+head_entry      39.9 fF          48 fF
+head_valid      38.6 fF          47 fF
+head_done       26.7 fF          33 fF
+head_exc        26.2 fF          32 fF
+head_cause      19.2 fF          24 fF
+==============  ===============  ========
+
+The same loads stand in ``signoff/rob_cluster.toml``. When a top run moves
+them for good, they follow in the four partition SDCs and there.
+
+Threshold voltage
+-----------------
+
+Cells are LVT and RVT, and timing repair takes SLVT only in a last round on
+the paths that still fail, after sizing and buffering in LVT and RVT. The
+specification caps SLVT at 25% of the cells. The project's own budget is 10% of the standard cells at
+each level, which every stage that may use SLVT checks: a stage stops when
+its share passes the budget. ``scripts/check_vt.py`` reports the share of
+the final netlists.
 
 Where the first placement of the top (with stand-in top logic, repair_design
 but no timing repair) gave a longer path than the estimate, the table takes
