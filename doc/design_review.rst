@@ -262,3 +262,77 @@ test or run that covers it. Test names are the testbench runs
        testbench run gives the same trace as before the change (all twelve
        runs at seed 1, and ``flush``, ``exception``, ``random``, ``wrap``
        and ``refill`` at seeds 2 to 21).
+
+Review of the routed design
+---------------------------
+
+The routed design of runs R4 and T15 was reviewed against the requirements
+and the plan. Rows L1 to L5 give what was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - One BUFx16f tap, placed at the centroid of the merger's cells, drives
+       the four partition clock pins over branches of unequal length. In
+       T15 the pins arrive 193.7 to 234.0 ps, and twelve of the retire
+       loop's sixteen launch and capture pairs lie in different copies, so
+       the 40.3 ps spread enters the loop in full against the 55 ps that
+       the plan gives all unshared skew and derate.
+     - High
+     - The tap stands at the centre of the four clock pins, 73.4 um from
+       each. The tree and routing stages report the spread
+       (``partition_pin_spread_ps``), which should stay at 10 ps or less.
+     - The top's clock reports (2.4 ps after the tree in a trial on R4's
+       views) and the flat timing script's loop paths.
+   * - L2
+     - Every partition output is budgeted at 8 fF, while the top hangs up to
+       39.9 fF on a ``head_entry`` pin (39.3 fF behind one BUFx3 in T15). The
+       partition's sign-off then times a faster launch than the top sees.
+     - Medium
+     - Each head port takes its largest load in T15 plus 20%, from 24 fF
+       on ``head_cause`` to 48 fF on ``head_entry`` (plan, Partition port
+       budgets).
+     - The partition's sign-off (run R5) and the flat timing script.
+   * - L3
+     - At the top, sign-off simulates each partition as its RTL. In the
+       reset test's shift phase the top's scan flops shift arbitrary values
+       into the partitions' inputs while the partitions' RTL, which has no
+       chains, keeps running, and the refill assertion fires in
+       ``u_cluster0``. The row in ``signoff/pending`` blamed the command.
+     - Medium
+     - The partition's assertions stand down while ``scan_en`` is high and
+       stay disarmed until the next reset, because the state is arbitrary
+       after a shift. Only assertions change.
+     - ``signoff run --only gatesim`` at the top.
+   * - L4
+     - The top's ECO stage estimated SS -64.4 ps before rerouting T15, and
+       extraction after rerouting read -166.6 ps. On a routed database
+       repair_timing re-estimates every net that it touches from the guides
+       that the detailed router saved, which reach no load, and the global
+       router then destroys those nets' wires, so the stage's own tear-up
+       found none ("0 wires torn up"). The repair was steered by nets timed
+       with little more than their pin capacitance (``net18634``, 3.85 fF
+       estimated against 38.65 fF extracted).
+     - High
+     - The stage answers the routed check false during the repair, so
+       resized cells' nets keep their extracted parasitics and wires, and it
+       repairs by sizing and threshold swap only. It runs in rounds, each
+       one repair, reroute and extraction, and reports the estimate against
+       the extraction. A round that gains under 5 ps, or whose estimate is
+       more than 15 ps off, ends the stage.
+     - The ECO stage's round reports (``eco_rounds.txt``).
+   * - L5
+     - The plan still planned the top's own logic at about 16,000 cells and
+       the design at 104,000 placed instances, while the top synthesizes to
+       30,195 cells and the four partitions and the top place 138,291.
+     - Low
+     - The plan gives the measured counts, the specification's figures and
+       where the top's cells go (the committed map takes about 10,200).
+     - Plan, Sizes.

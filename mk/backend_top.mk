@@ -33,14 +33,16 @@ route-top: hold-test-top
 	  --out $(TOP_RUN_DIR)/route.odb $(TOP_RUN_DIR)/route_report.txt \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/route.tcl
 
-# Timing ECO on the routed top: sizing, threshold swap, cloning and load splitting, changed nets
-# routed again
+# Timing ECO rounds on the routed top: sizing and threshold swap on the extracted parasitics,
+# changed nets routed again and extracted, until a round gains under 5 ps
+TOP_ECO_ROUNDS ?= 3
+
 eco-top: route-top
 	@$(TOP_STAGE) eco-top $(TOP_RUN_DIR)/eco.stamp \
-	  --in flow/top/eco.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/route.odb $(TOP_RUN_DIR)/route.spef \
-	       $(TOP_RUN_DIR)/route_report.txt \
-	  --out $(TOP_RUN_DIR)/eco.odb $(TOP_RUN_DIR)/eco_report.txt \
-	  -- $(TOP_BACKEND_ENV) SPEF=$(TOP_RUN_DIR)/route.spef $(TOP_OPENROAD) flow/top/eco.tcl
+	  --in flow/top/eco.tcl flow/top/eco_rounds.sh $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/route.odb \
+	       $(TOP_RUN_DIR)/route.spef $(TOP_RUN_DIR)/route_report.txt \
+	  --out $(TOP_RUN_DIR)/eco.odb $(TOP_RUN_DIR)/eco.spef $(TOP_RUN_DIR)/eco_report.txt \
+	  -- $(TOP_BACKEND_ENV) flow/top/eco_rounds.sh $(TOP_ECO_ROUNDS) -- $(TOP_OPENROAD) flow/top/eco.tcl
 
 final-top: eco-top
 	@$(TOP_STAGE) final-top $(TOP_RUN_DIR)/final.stamp \

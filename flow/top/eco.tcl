@@ -1,15 +1,9 @@
-# Top timing ECO on the routed database
-#
-# The routing stage repairs slew, setup and hold on the global routes, but T13 read SS -303.7 ps
-# once routed and extracted, with 538 pins over the slew limit: the worst path ends at the
-# ret_flags[23] output, a BUFx3 driving 62.7 fF. This stage repairs setup by sizing, threshold
-# swap, cloning and load splitting, on the extracted parasitics of the routed top, restores the
-# hold margin, and routes the changed nets again, as the partition's ECO stage does. The same
-# steps on a copy of T13's routed database, after a slew repair that this stage leaves out (see
-# below), estimated SS -17.0 ps before rerouting (probe E6).
+# Top timing ECO, one round
 
 source $::env(FLOW_DIR)/top/corners.tcl
 set out_dir $::env(OUT_DIR)
+set round $::env(ROUND)
+set prefix $out_dir/eco_round$round
 set_thread_count $::env(THREADS)
 set stage_start [clock seconds]
 set step_times {}
@@ -17,11 +11,11 @@ set step_times {}
 proc step_done {name} {
   set seconds [expr {[clock seconds] - $::stage_start}]
   lappend ::step_times $name $seconds
-  puts [format "eco: %s done at %d s" $name $seconds]
+  puts [format "eco: round %d, %s done at %d s" $::round $name $seconds]
 }
 
-puts "eco: reading $out_dir/route.odb"
-top_read_design $out_dir/route.odb
+puts "eco: round $round reading $::env(IN_ODB) and $::env(IN_SPEF)"
+top_read_design $::env(IN_ODB)
 top_read_sdc_propagated
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
@@ -35,7 +29,7 @@ proc route_markers {file} {
   if {![regexp -line {^drc_markers\s+(\d+)$} $text -> count]} { error "eco: no drc_markers line in $file" }
   return $count
 }
-set route_markers [route_markers $out_dir/route_report.txt]
+set route_markers [route_markers $::env(ROUTE_REPORT)]
 puts "eco: the routing stage left $route_markers router markers"
 
 # Same layers and capacities as the routing stage
@@ -44,9 +38,9 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # Read the routed parasitics
-# The starting figures come from the routing stage's SPEF, because extraction in this session
+# The starting figures come from the previous round's SPEF, because extraction in this session
 # would drop the router's patches from the database that is written at the end.
-foreach corner $top_corners { read_spef -corner $corner $::env(SPEF) }
+foreach corner $top_corners { read_spef -corner $corner $::env(IN_SPEF) }
 step_done "read_spef"
 
 proc corner_figures {} {
@@ -102,11 +96,18 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Open the incremental global route
-# Nets changed by the repair are estimated from their new global routes, and every other net
-# keeps its extracted parasitics.
+# Open the incremental global route, so that moved and new cells' nets get new guides
 global_route -start_incremental
 step_done "global_route -start_incremental"
+
+# Keep the extracted parasitics through the repair
+# On a routed database repair_timing re-estimates every net that it touches from the guides that
+# the detailed router saved, which reach no load, and the global router then destroys those nets'
+# wires. T15's stage estimated SS -64.4 ps that way, and its extraction read -166.6 ps. With the
+# routed check answered false for the repair, a resized cell's nets keep their extracted wires
+# and parasitics, which predicted T15's extraction within 1.5 ps on every net whose pins stayed.
+rename design_is_routed design_is_routed_kept
+proc design_is_routed {args} { return 0 }
 
 # No slew repair here
 # In run T14 this stage began with repair_design, whose new buffers (load and long-wire
@@ -115,26 +116,20 @@ step_done "global_route -start_incremental"
 # obstructions among them, against the routing stage's 1. The slew repair stays at global route.
 
 # Repair setup by sizing and threshold swap, LVT and RVT first
+# Buffering, cloning, load splitting and pin swaps are left out, because their new or changed nets
+# would have no extracted parasitics to keep.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_utilization 80
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
+  -max_utilization 80
 step_done "repair_timing sizing"
 corner_report "after sizing"
 
-# Buffer what sizing left
-# Rebuffering builds its trees from the global routes, and the routes restored from the router's
-# guides can miss pins (RSZ-0074 in the partition's ECO), so only cloning and load splitting are used.
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -sequence "sizeup,swap,clone,split" -skip_buffer_removal -repair_tns 100 \
-    -max_utilization 80
-  step_done "repair_timing buffering"
-  corner_report "after buffering"
-}
-
-# SLVT for the worst paths only, within the share limit checked below
+# SLVT for the paths that still fail, within the budget checked below
 if {[worst_slack -max] < 0} {
   unset_dont_use $slvt_cells
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 0 -max_utilization 80
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
+    -max_utilization 80
   set_dont_use $slvt_cells
   step_done "repair_timing SLVT"
   corner_report "after SLVT"
@@ -150,7 +145,9 @@ if {$hold_now < $hold_target} {
   repair_timing -hold -hold_margin $hold_target -max_utilization 80 -max_buffer_percent 5
   step_done "repair_timing hold"
 }
-set repaired [corner_report "after repair"]
+set repaired [corner_report "estimate"]
+rename design_is_routed {}
+rename design_is_routed_kept design_is_routed
 
 # Stop above the SLVT budget
 set slvt_limit 10.0
@@ -214,7 +211,8 @@ dict for {name values} $before_cells {
 puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in threshold only, $moved moved"
 
 # Tear up the wires that no longer fit
-# A net is rerouted when its pin list changed or one of its cells was resized or moved.
+# A net is rerouted when its pin list changed or one of its cells was resized or moved. A threshold
+# swap keeps the wires.
 set dirty_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -236,6 +234,13 @@ foreach name [dict keys $dirty_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr torn }
 }
 puts "eco: [dict size $dirty_nets] nets changed, $torn wires torn up"
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "eco: $unwired signal nets without a wire before the reroute"
 
 global_connect
 global_route -end_incremental -allow_congestion
@@ -245,7 +250,7 @@ step_done "global_route -end_incremental"
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not torn up.
 # Its wires are then torn up too and the router is run again. As in the routing stage, the router
 # stops at thirty passes.
-set drc_file $out_dir/eco_drc.rpt
+set drc_file ${prefix}_drc.rpt
 proc tear_up {names} {
   set count 0
   foreach name $names {
@@ -289,7 +294,7 @@ puts "eco: $markers router DRC markers"
 # Extraction drops the router's patches, so the database is written first, under a name
 # that becomes eco.odb only once the checks below pass. A stage that stops on them leaves it
 # to be read.
-set routed_file $out_dir/eco_unchecked.odb
+set routed_file ${prefix}_unchecked.odb
 write_db $routed_file
 
 # Markers
@@ -302,12 +307,12 @@ if {$markers > $marker_limit} {
 }
 if {$markers > 0} { puts "eco: WARNING $markers DRC markers remain, see $drc_file" }
 
-set antenna_nets [check_antennas -report_file $out_dir/eco_antenna.rpt]
-if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations, see $out_dir/eco_antenna.rpt" }
+set antenna_nets [check_antennas -report_file ${prefix}_antenna.rpt]
+if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations, see ${prefix}_antenna.rpt" }
 
 
 # Extract and read the parasitics at each corner
-set spef_file $out_dir/eco.spef
+set spef_file ${prefix}.spef
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $spef_file
 foreach corner $top_corners { read_spef -corner $corner $spef_file }
@@ -315,15 +320,16 @@ step_done "extraction"
 set final [corner_report "extracted"]
 
 # Report
-set report_file $out_dir/eco_report.txt
+set report_file ${prefix}_report.txt
 set handle [open $report_file w]
-puts $handle "rob_top timing ECO, extracted parasitics before and after"
+puts $handle "rob_top timing ECO round $round: extracted at the start, estimated after the repair, extracted after the reroute"
 puts $handle ""
-puts $handle [format "%-22s %6s %10s %10s" "" corner start ECO]
+puts $handle [format "%-22s %6s %10s %10s %10s" "" corner start estimate extracted]
 foreach corner $top_corners {
   foreach index {0 1 2 3} label {"setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)"} {
-    puts $handle [format "%-22s %6s %10.1f %10.1f" $label $corner \
-      [lindex [dict get $start $corner] $index] [lindex [dict get $final $corner] $index]]
+    puts $handle [format "%-22s %6s %10.1f %10.1f %10.1f" $label $corner \
+      [lindex [dict get $start $corner] $index] [lindex [dict get $repaired $corner] $index] \
+      [lindex [dict get $final $corner] $index]]
   }
 }
 puts $handle ""
@@ -336,6 +342,7 @@ puts $handle [format "%-32s %8d" "nets rerouted" [dict size $dirty_nets]]
 puts $handle [format "%-32s %8.1f" "SLVT share (%)" $share]
 puts $handle [format "%-32s %8d" "router DRC markers" $markers]
 puts $handle [format "%-32s %8d" "router DRC markers before" $route_markers]
+puts $handle [format "%-32s %8d" "nets without a wire" $unwired]
 puts $handle ""
 foreach {name seconds} $step_times {
   puts $handle [format "%-32s %8d s" "$name at" $seconds]
@@ -343,9 +350,17 @@ foreach {name seconds} $step_times {
 close $handle
 puts [exec cat $report_file]
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $out_dir/eco_paths_SS.txt
+  > ${prefix}_paths_SS.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $out_dir/eco_paths_FF.txt
+  > ${prefix}_paths_FF.txt
+
+# Figures for the round driver
+set handle [open ${prefix}_figures.txt w]
+puts $handle [format "estimate_setup_wns_ss %.1f" [lindex [dict get $repaired SS] 0]]
+puts $handle [format "extracted_setup_wns_ss %.1f" [lindex [dict get $final SS] 0]]
+puts $handle [format "extracted_setup_tns_ss %.1f" [lindex [dict get $final SS] 1]]
+puts $handle "markers $markers"
+close $handle
 
 # Stop when hold lost margin
 # Every corner must keep its starting hold slack or the FF corner's, whichever is lower.
@@ -357,6 +372,6 @@ foreach corner $top_corners {
   }
 }
 
-file rename -force $routed_file $out_dir/eco.odb
-puts "eco: wrote $out_dir/eco.odb"
-step_done "stage"
+file rename -force $routed_file ${prefix}.odb
+puts "eco: wrote ${prefix}.odb"
+step_done "round"
