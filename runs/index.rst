@@ -468,7 +468,8 @@ placement and top T11), ``r12_top_routed.rst`` (the bounded router in T12,
 setup repair at global route, top T13), ``r13_top_eco.rst`` (the top's
 timing ECO stage in T14 and T15, the capture-mode reset exception),
 ``r14_make_signoff.rst`` (``make signoff`` from a clean checkout at commit
-538c065, and probes E7 to E9 on T15).
+538c065, and probes E7 to E9 on T15), ``history.rst`` (the README's account
+of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
 After P8, ``make loop-timing`` times the retire loop through the partition's
