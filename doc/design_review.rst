@@ -307,10 +307,15 @@ and the plan. Rows L1 to L5 give what was found.
        chains, keeps running, and the refill assertion fires in
        ``u_cluster0``. The row in ``signoff/pending`` blamed the command.
      - Medium
-     - The partition's assertions stand down while ``scan_en`` is high and
-       stay disarmed until the next reset, because the state is arbitrary
-       after a shift. Only assertions change.
-     - ``signoff run --only gatesim`` at the top.
+     - Every top chain ends inside a partition, so the top's final netlist
+       shifts only against partitions that have their chains. The top's
+       configuration names the partition's final netlist as its model, which
+       sign-off simulates in place of the RTL. Holding the partition's
+       assertions off in shift was tried first: no assertion fired, but the
+       bench's own shift checks still failed on the partition RTL, whose
+       ``scan_out`` is tied low.
+     - ``signoff run --only gatesim`` at the top on T15: 24 of 24 items
+       pass.
    * - L4
      - The top's ECO stage estimated SS -64.4 ps before rerouting T15, and
        extraction after rerouting read -166.6 ps. On a routed database

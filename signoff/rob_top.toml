@@ -3,6 +3,14 @@ include = "signoff/rob_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The partition's netlist for gate-level simulation
+# Each top chain ends inside a partition, so the top's final netlist shifts only against a partition
+# that has its chains. Sign-off simulates a hardened block as its RTL unless its [[macro]] names a
+# model, and the partition's RTL has no chains and ties scan_out low. CI, which builds no final
+# netlist, passes the synthesized one (-D cluster_model=...), which only gatesim would read.
+[vars]
+cluster_model = "build/rob_cluster/final.v"
+
 [files]
 synth = "build/rob_top/synth.v"
 odb = "build/rob_top/final.odb"
@@ -47,6 +55,7 @@ name = "rob_cluster"
 lef = "build/rob_cluster/views/rob_cluster.lef"
 gds = "build/rob_cluster/final.gds"
 lib = { slow = "build/rob_cluster/views/rob_cluster_SS.lib", typical = "build/rob_cluster/views/rob_cluster_TT.lib", fast = "build/rob_cluster/views/rob_cluster_FF.lib" }
+model = ["$cluster_model"]
 
 # Scan
 [[inserted]]
