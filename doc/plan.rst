@@ -255,24 +255,21 @@ top, except on the heads.
 The heads carry the top's load. In run T15 the top hung up to 39.9 fF on a
 ``head_entry`` pin (the merger's compare and payload select, 100 um and more
 of wire), while the partition had sized its head drivers for 8 fF, and one
-BUFx3 on ``u_cluster0`` drove 39.3 fF at 219.7 ps of slew into the loop. Each
-head port takes the largest load that T15's routed parasitics give on any of
-its bits in any copy, plus 20% for a later top placement. The figures come
-from ``report_net`` at SS on each ``u_cluster*/head_*`` pin of T15's ECO
-database.
+BUFx3 on ``u_cluster0`` drove 39.3 fF at 219.7 ps of slew into the loop. So
+each head port takes the largest load that T15's routed parasitics give it in
+any of the four copies, plus 20% for a later top placement, and at least the
+8 fF of the other outputs. ``scripts/head_loads.tcl`` measures the loads on a
+routed top (``report_net`` at SS on each ``u_cluster*/head_*`` pin), and
+``scripts/head_loads.py`` writes them into the four partition SDCs, between
+the lines that it marks. The sequence bits of each head entry, which every
+merger slot compares, carry the most: up to 39.9 fF, 48 fF with the margin.
+Payload bits take up to 32.7 fF (40 fF), and the outputs that the top leaves open keep
+8 fF. The loads add up to 5,165 fF over the 212 head ports.
 
-==============  ===============  ========
-Port            Largest in T15   Load
-==============  ===============  ========
-head_entry      39.9 fF          48 fF
-head_valid      38.6 fF          47 fF
-head_done       26.7 fF          33 fF
-head_exc        26.2 fF          32 fF
-head_cause      19.2 fF          24 fF
-==============  ===============  ========
-
-The same loads stand in ``signoff/rob_cluster.toml``. When a top run moves
-them for good, they follow in the four partition SDCs and there.
+A first partition run with one load for each port name (48 fF on every
+``head_entry`` bit, 9,664 fF in all, run R5) raised the partition's switching
+power by 0.55 mW and its static drop to 0.61% at the head drivers in the
+south M6 band, against the partition's 0.4%.
 
 Threshold voltage
 -----------------

@@ -51,26 +51,7 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
 
-# Heads at the top's loads, derived in doc/plan.rst from run T15
-[[timing.port]]
-name = ["head_entry*"]
-load_ff = 48.0
-
-[[timing.port]]
-name = ["head_valid*"]
-load_ff = 47.0
-
-[[timing.port]]
-name = ["head_done*"]
-load_ff = 33.0
-
-[[timing.port]]
-name = ["head_exc*"]
-load_ff = 32.0
-
-[[timing.port]]
-name = ["head_cause*"]
-load_ff = 24.0
+# The heads carry larger loads, one a port, which the SDC sets from a routed top (doc/plan.rst)
 
 # Port budgets, derived in doc/plan.rst from the retire loop and the top's floorplan
 [[timing.port]]

@@ -99,27 +99,26 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Open the incremental global route
-# Nets changed by the repair are estimated from their new global routes, and every other net
-# keeps its extracted parasitics.
+# Open the incremental global route, so that moved and new cells' nets get new guides
 remove_fillers
 global_route -start_incremental
 step_done "global_route -start_incremental"
 
+# Keep the extracted parasitics through the repair
+# On a routed database repair_timing re-estimates every net that it touches from the guides that
+# the detailed router saved, which reach no load, and the global router then destroys those nets'
+# wires (the top's ECO stage, design review L4). With the routed check answered false for the
+# repair, a resized cell's nets keep their extracted wires and parasitics.
+rename design_is_routed design_is_routed_kept
+proc design_is_routed {args} { return 0 }
+
 # Repair setup by sizing and threshold swap
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_utilization 90
+# Buffering, cloning, load splitting and pin swaps are left out, because their new or changed nets
+# would have no extracted parasitics to keep.
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
+  -max_utilization 90
 step_done "repair_timing sizing"
 corner_report "after sizing"
-
-# Buffer what sizing left
-# Rebuffering builds its trees from the global routes, and the routes restored from the router's
-# guides miss pins on some nets (RSZ-0074), so only cloning and load splitting are used.
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -sequence "sizeup,swap,clone,split" -skip_buffer_removal -repair_tns 100 \
-    -max_utilization 90
-  step_done "repair_timing buffering"
-  corner_report "after buffering"
-}
 
 # Buffer the last scan chain's output port
 # The stitching drives scan_out[0] from the chain's last flop, with no buffer between
@@ -150,6 +149,8 @@ if {$hold_now < $hold_target} {
   step_done "repair_timing hold"
 }
 corner_report "after repair"
+rename design_is_routed {}
+rename design_is_routed_kept design_is_routed
 
 # Stop above the SLVT budget
 set slvt_limit 10.0

@@ -49,6 +49,22 @@ step_done "global_route"
 estimate_parasitics -global_routing
 corner_report "at global route"
 
+# Repair slew and capacitance on the global routes
+# The placement estimate misses the routes' detours. In run R5 a 64-load select net, fine at
+# placement, read 362 ps of slew at sign-off. The margins are the top's, and only the changed
+# nets are routed again. As at the top, the repair runs on the global routes before the
+# incremental route opens, which is far faster than repairing inside it.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+corner_report "after repair"
+step_done "repair_design"
+
 # Antennas after global route
 # ASAP7 has no diode cell, so violations are mended with jumpers to a higher layer.
 set antenna_nets [check_antennas]
