@@ -299,7 +299,7 @@ and the plan. Rows L1 to L5 give what was found.
      - Each head port takes its largest load in T15 plus 20%, from 24 fF
        on ``head_cause`` to 48 fF on ``head_entry`` (plan, Partition port
        budgets).
-     - The partition's sign-off (run R5) and the flat timing script.
+     - The partition's sign-off (runs R6 and R8) and the flat timing script.
    * - L3
      - At the top, sign-off simulates each partition as its RTL. In the
        reset test's shift phase the top's scan flops shift arbitrary values

@@ -267,7 +267,7 @@ Payload bits take up to 32.7 fF (40 fF), and the outputs that the top leaves ope
 8 fF. The loads add up to 5,165 fF over the 212 head ports.
 
 A first partition run with one load for each port name (48 fF on every
-``head_entry`` bit, 9,664 fF in all, run R5) raised the partition's switching
+``head_entry`` bit, 9,664 fF in all, run R6) raised the partition's switching
 power by 0.55 mW and its static drop to 0.61% at the head drivers in the
 south M6 band, against the partition's 0.4%.
 

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and straps
 # M6 straps inside the reserved bands are dropped, since pdngen keeps clear of the band obstructions.
 # The cells under a band draw their current along the M5 straps to the M6 straps beyond it. With
-# 0.12 um M5 straps, run R5's head drivers in the south band (10.4 to 20.8 um) dropped VDD by
+# 0.12 um M5 straps, run R6's head drivers in the south band (10.4 to 20.8 um) dropped VDD by
 # 0.61% at sign-off against the partition's 0.4%, so the M5 straps are 0.216 um, the next width
 # the layer allows above 0.12 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6

@@ -50,7 +50,7 @@ estimate_parasitics -global_routing
 corner_report "at global route"
 
 # Repair slew and capacitance on the global routes
-# The placement estimate misses the routes' detours. In run R5 a 64-load select net, fine at
+# The placement estimate misses the routes' detours. In run R6 a 64-load select net, fine at
 # placement, read 362 ps of slew at sign-off. The margins are the top's, and only the changed
 # nets are routed again. As at the top, the repair runs on the global routes before the
 # incremental route opens, which is far faster than repairing inside it.
