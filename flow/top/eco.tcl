@@ -115,25 +115,16 @@ proc design_is_routed {args} { return 0 }
 # router passes all 11 markers left lay on four of those nets, shorts into the partition's
 # obstructions among them, against the routing stage's 1. The slew repair stays at global route.
 
-# Repair setup by sizing and threshold swap, LVT and RVT first
+# Repair setup by sizing and threshold swap
 # Buffering, cloning, load splitting and pin swaps are left out, because their new or changed nets
-# would have no extracted parasitics to keep.
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt_cells
+# would have no extracted parasitics to keep. SLVT is open to the failing paths, within the budget
+# checked below. A round of its own after set_dont_use and unset_dont_use took no SLVT cell in
+# T15 (0.0%), nor did the placement and tree stages' SLVT rounds, which the partition's ECO stage,
+# with SLVT open from the start, does take (3.9% in R6).
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
   -max_utilization 80
 step_done "repair_timing sizing"
 corner_report "after sizing"
-
-# SLVT for the paths that still fail, within the budget checked below
-if {[worst_slack -max] < 0} {
-  unset_dont_use $slvt_cells
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
-    -max_utilization 80
-  set_dont_use $slvt_cells
-  step_done "repair_timing SLVT"
-  corner_report "after SLVT"
-}
 
 # Restore the hold margin
 # The repair target sits 2 ps above the starting FF margin (at least 0), so that re-extraction of
