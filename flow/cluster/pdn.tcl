@@ -8,14 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
 # M6 straps inside the reserved bands are dropped, since pdngen keeps clear of the band obstructions.
-# The cells under a band draw their current along the M5 straps to the M6 straps beyond it. With
-# 0.12 um M5 straps, run R6's head drivers in the south band (10.4 to 20.8 um) dropped VDD by
-# 0.61% at sign-off against the partition's 0.4%, so the M5 straps are 0.216 um, the next width
-# the layer allows above 0.12 um.
+# M5 straps of 0.216 um (run R8) left M4 shorts against the banks' supply vias that three tear-up
+# rounds took from 4 markers to 14, so they stay at 0.12 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
