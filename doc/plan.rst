@@ -389,3 +389,10 @@ Changes since the freeze:
   assertions read; ``rob_bank`` takes the partition's registered reset for
   its assertion. No logic changed, but synthesis maps the partition
   differently with it, so the partition's layout was built again.
+* Commit d034cab (a report: sign-off on run T15, setup at SS -179.9 ps from
+  ``flush_seq[4]`` into ``u_merger.flush_room``). The merger no longer reads
+  the flush ports and takes its cap from the flush control's boundary
+  register, so retirement is capped from the second cycle after
+  ``flush_valid`` (design review F3, interface Flush). The top's synthesized
+  netlist changed (29,067 kit cells in run T17, 30,195 before), and the
+  partition's did not.
