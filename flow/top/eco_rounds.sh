@@ -30,7 +30,8 @@ for (( round = 1; round <= rounds; round++ )); do
   echo "eco: round $round of $rounds from $odb"
   rm -f "$out/eco_round${round}.odb" "$out/eco_round${round}_figures.txt"
   if ! ROUND=$round IN_ODB=$odb IN_SPEF=$spef ROUTE_REPORT=$out/route_report.txt "$@"; then
-    echo "eco: round $round failed, keeping round $kept (0 is the routing stage's database)"
+    if (( round == 1 )); then echo "eco: round 1 FAILED" >&2; exit 1; fi
+    echo "eco: round $round FAILED, keeping round $kept (0 is the routing stage's database)"
     printf '%-6s %-9s %-12s %-13s %-17s %-8s %s\n' "$round" - - - - - "no, the round failed" >> "$summary"
     break
   fi
