@@ -16,8 +16,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Centre one M5 pair on the column's centre line, so that the rows between the inner PC macros get their vias.
-set m5_offset [expr {fmod($column_centre - $core_inset - 0.12 - 0.036, 2.16)}]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset $m5_offset
+# Each rail's via stack leaves a 90 nm M3 pad under the strap's centre. With the centre off the M3 track
+# grid (0.009 um plus 36 nm steps), the pads came 1 or 11 nm from the wire on the next free track
+# against the 18 nm rule, and T13's and T15's last router marker sat on one of them. The pair's centres
+# are put on M3 tracks, 8 tracks apart, which leaves every pad exactly 18 nm from that wire.
+set m5_offset [expr {fmod($column_centre - $core_inset - 0.144, 2.16)}]
+set m5_centre [expr {$core_inset + $m5_offset}]
+set m5_offset [expr {$m5_offset + 0.009 + round(($m5_centre - 0.009) / 0.036) * 0.036 - $m5_centre}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.168 -pitch 2.16 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
