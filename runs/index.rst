@@ -453,6 +453,58 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      - 0 and 1 left
      -
+   * - R6
+     - rob_cluster
+     - ``make cluster`` at commit 14e3f37, 05:37 to 06:21 on 2026-12-25:
+       48 fF on every head_entry bit, SLVT budget; sign-off FAIL (slew, IR,
+       record), slack open (R15)
+     - -48.0
+     - -6,039
+     - +8.2 (FF)
+     -
+     - 0
+     -
+   * - E10, E11
+     - rob_top
+     - ``make route-top`` on R4's views at 4 threads, stopped before
+       detailed routing: wires cut at 100 um (E10) and not (E11) (R15)
+     - -604.9 and -4.3 at global route
+     -
+     -
+     - 247 and 0
+     - not routed
+     -
+   * - R8
+     - rob_cluster
+     - ``make cluster THREADS=6`` at commit 024ef1a: head loads a port,
+       slew repair at global route, 0.216 um M5 straps; stopped in its
+       tear-up rounds (R15)
+     - -102.8 at global route
+     - -16,166
+     -
+     -
+     - 4, then 9 and 14
+     -
+   * - R9
+     - rob_cluster
+     - ``make cluster THREADS=6`` at commit eca72fe, 08:26 to 09:57: as R8
+       with 0.12 um straps; sign-off FAIL (IR 0.427%), slack open (R15)
+     - -49.2 (-48.5 before rerouting)
+     - -5,331
+     - +5.0 (FF)
+     -
+     - 2 after routing, 0 after the ECO
+     -
+   * - T17
+     - rob_top
+     - ``make top`` on R6's views: routing stage at 535bf59, 08:08 to
+       09:28, ECO stage (one round) at e92e166, 09:40 to 10:26 (R15)
+     - -16.2 (-105.3 routed, +0.2 estimated)
+     - -122.5
+     - +3.4 (FF)
+     - 0
+     - 0 after routing, 2 after the ECO
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -468,7 +520,9 @@ placement and top T11), ``r12_top_routed.rst`` (the bounded router in T12,
 setup repair at global route, top T13), ``r13_top_eco.rst`` (the top's
 timing ECO stage in T14 and T15, the capture-mode reset exception),
 ``r14_make_signoff.rst`` (``make signoff`` from a clean checkout at commit
-538c065, and probes E7 to E9 on T15), ``history.rst`` (the README's account
+538c065, and probes E7 to E9 on T15), ``r15_closure_first.rst`` (the first closure round:
+partition runs R6 to R9, top trials E10 and E11, top T17, the gate-level
+model, the ECO stage on extracted parasitics and the flush cap), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
