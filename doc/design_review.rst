@@ -289,8 +289,8 @@ and the plan. Rows L1 to L5 give what was found.
      - The tap stands at the centre of the four clock pins, 73.4 um from
        each. The tree and routing stages report the spread
        (``partition_pin_spread_ps``), which should stay at 10 ps or less.
-     - The top's clock reports (2.4 ps after the tree in a trial on R4's
-       views) and the flat timing script's loop paths.
+     - The top's clock reports (2.2 ps after the tree and 6.8 ps after
+       routing in run T17) and the flat timing script's loop paths.
    * - L2
      - Every partition output is budgeted at 8 fF, while the top hangs up to
        39.9 fF on a ``head_entry`` pin (39.3 fF behind one BUFx3 in T15). The
@@ -332,7 +332,9 @@ and the plan. Rows L1 to L5 give what was found.
        one repair, reroute and extraction, and reports the estimate against
        the extraction. A round that gains under 5 ps, or whose estimate is
        more than 15 ps off, ends the stage.
-     - The ECO stage's round reports (``eco_rounds.txt``).
+     - The ECO stage's round reports (``eco_rounds.txt``). In T17 one
+       round estimated SS +0.2 ps and extracted -16.2 ps, and in the
+       partition's stage of R9, -48.5 and -49.2 ps.
    * - L5
      - The plan still planned the top's own logic at about 16,000 cells and
        the design at 104,000 placed instances, while the top synthesizes to
