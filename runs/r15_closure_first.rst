@@ -85,7 +85,9 @@ Static drop VDD            0.301%     0.614%     0.427%
 SLVT                       3.5%       3.9%       3.9%
 =========================  =========  =========  =========
 
-R9's electrical check passes (25 of 25). Its static drop still misses the
+The run ended ``SIGNOFF FAIL rob_cluster (not signed off): 27 passed;
+failed: ir; open: slack``, with the lock check passing. R9's electrical
+check passes (25 of 25). Its static drop still misses the
 partition's 0.4% by 0.027 points on VDD at (70.6, 12.7) um, under the south
 band, and its setup misses at SS on the same ``ret_heads`` paths. Three
 ``head_entry`` outputs miss by up to 1.0 ps at their new loads.
@@ -175,6 +177,34 @@ The routing stage of T17 was killed by the kernel's out-of-memory handler at
 beside R8's routing stage (9.7 GB) and the routing stage of R7, whose
 process had outlived its stopped make (12.1 GB). The stage ran again from
 08:08 with nothing else above a few GB beside it.
+
+T17's final stage (10:26 to 10:29) and a sign-off run (``signoff run
+signoff/rob_top.toml -j 8`` from a checkout at c78e456, with R6's sign-off
+beside it, from 10:29) gave, of the checks that had ended at 10:46:
+
+::
+
+    OPEN  electrical   13 of 25 items passed
+            fail slew/func/SS: 16 pins over; worst _32932_/A2 0.3552 ns (at most 0.32)
+    OPEN  slack        78 of 87 items passed
+            fail setup/func/SS: -0.028139 ns (at least 0), slot_entry[83]_reg/QN to u_cluster0/disp_entry[138]; 110 of 6804 endpoints miss
+            fail hold/func/FF: -0.00108 ns (at least 0), disp_pc[35] to slot_pc[35]_reg/D; 2 of 6800 endpoints miss
+            fail hold/shift/SS: -0.002894 ns (at least 0), disp_entry[329] to slot_entry[329]_reg/D; 2 of 6802 endpoints miss
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VSS to net12493
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+
+The static drop on the floorplan's own feed points is 1.13% on VDD and 1.05%
+on VSS, against 2.0%. The short is one of the ECO round's two markers: a net
+that the round rerouted crosses a VSS strap on M5 and an obstruction on M6
+at (124.7, 125.6) um, beside the PC table. The ECO stage lets its round end
+with up to 5 markers above the routing stage's count, and sign-off turns this
+one into an LVS short, so the next round must reroute until no marker is
+left. The setup miss moved from the PC table's write data at extraction in the
+ECO stage (-16.2 ps) to the dispatch lanes into ``u_cluster0`` at sign-off
+(-28.1 ps), and hold misses by up to 3.6 ps at the input ports' slot
+registers.
 
 Gate-level simulation at the top
 --------------------------------
