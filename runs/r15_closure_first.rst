@@ -180,7 +180,7 @@ process had outlived its stopped make (12.1 GB). The stage ran again from
 
 T17's final stage (10:26 to 10:29) and a sign-off run (``signoff run
 signoff/rob_top.toml -j 8`` from a checkout at c78e456, with R6's sign-off
-beside it, from 10:29) gave, of the checks that had ended at 10:46:
+beside it, from 10:29) gave, of the checks that had ended at 11:02:
 
 ::
 
@@ -194,6 +194,10 @@ beside it, from 10:29) gave, of the checks that had ended at 10:46:
             fail shorts: 1 shorts: VSS to net12493
     PASS  ir           2 of 2 items passed
     PASS  gatesim      24 of 24 items passed
+    FAIL  clocks       25 of 29 items passed
+            fail slew/func/TT: 98.447 ps (at most 60), commit_seq[1]_reg/CLK; 1 of 2565 pins over
+    OPEN  routing      4 of 7 items passed
+            fail shorts: 1 shorts: VSS to net12493 on M5 at 124.716 125.580 um
 
 The static drop on the floorplan's own feed points is 1.13% on VDD and 1.05%
 on VSS, against 2.0%. The short is one of the ECO round's two markers: a net
