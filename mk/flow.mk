@@ -18,7 +18,7 @@ export KIT_DIR THREADS FLOW_PYTHON
 rtl_args = $(if $(2),$(2),$(shell $(FLOW_PYTHON) flow/synth/rtl_files.py $(1) args))
 rtl_inputs = $(if $(2),$(2),$(shell $(FLOW_PYTHON) flow/synth/rtl_files.py $(1) files) $(wildcard designs/$(1).json design.json))
 
-COMMON_TCL := flow/common/kit.tcl flow/common/checks.tcl
+COMMON_TCL := flow/common/kit.tcl flow/common/checks.tcl flow/common/port_nets.tcl
 KIT_SOURCES := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*) \
   $(PLATFORM)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
 

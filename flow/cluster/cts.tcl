@@ -223,7 +223,11 @@ if {[worst_slack -max] < 0} {
 
 # Repair hold at both corners
 # The margin covers the step from estimated to extracted wires and the flat timing at the top.
+# The input port nets are held, so the delay cells go behind the input buffers (port_nets.tcl).
+source $::env(FLOW_DIR)/common/port_nets.tcl
+set held_port_nets [hold_port_nets_untouched]
 repair_timing -hold -hold_margin 10 -max_utilization 90 -max_buffer_percent 20
+release_port_nets $held_port_nets
 step_done "repair_timing -hold"
 corner_report "after repair"
 

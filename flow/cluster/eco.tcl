@@ -145,7 +145,10 @@ set hold_target [expr {$start_hold_ff + 2.0}]
 set hold_now 1e9
 foreach corner $corners { set hold_now [expr {min($hold_now, [worst_slack -min -corner $corner])}] }
 if {$hold_now < $hold_target} {
+  source $::env(FLOW_DIR)/common/port_nets.tcl
+  set held_port_nets [hold_port_nets_untouched]
   repair_timing -hold -hold_margin $hold_target -max_utilization 90 -max_buffer_percent 5
+  release_port_nets $held_port_nets
   step_done "repair_timing hold"
 }
 corner_report "after repair"
