@@ -127,9 +127,11 @@ step_done "repair_timing sizing"
 corner_report "after sizing"
 
 # Restore the hold margin
-# The repair target sits 2 ps above the starting FF margin (at least 0), so that re-extraction of
-# the rerouted nets does not take hold below its start.
-set hold_target [expr {max($start_hold_ff, 0.0) + 2.0}]
+# The repair target sits 2 ps above the starting FF margin, so that re-extraction of the rerouted
+# nets does not take hold below its start, and at least 8 ps: T17's sign-off read -1.1 ps at FF on
+# input paths (disp_pc to slot_pc) from a target of 2 ps, and the flat timing read the same
+# paths 5.5 ps worse than the top's sign-off.
+set hold_target [expr {max($start_hold_ff + 2.0, 8.0)}]
 set hold_now 1e9
 dict for {corner values} [corner_figures] { set hold_now [expr {min($hold_now, [lindex $values 2])}] }
 if {$hold_now < $hold_target} {
@@ -281,6 +283,35 @@ proc drc_count {file} {
 set markers [drc_count $drc_file]
 puts "eco: $markers router DRC markers"
 
+# Clean up new markers
+# A marker above the routing stage's count is the ECO's own: in T17 one of two such markers
+# became a short at sign-off. The signal nets that the report names at each marker lose their
+# wires and the router runs again, twice at most. A round that still leaves more markers than
+# the routing stage is not kept (eco_rounds.sh).
+proc marker_nets {file} {
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  close $handle
+  return $names
+}
+for {set cleanup 1} {$markers > $route_markers && $cleanup <= 2} {incr cleanup} {
+  set names [marker_nets $drc_file]
+  set torn [tear_up $names]
+  puts "eco: clean-up $cleanup: $markers markers, [llength $names] signal nets named, $torn torn up: $names"
+  if {!$torn} break
+  file delete -force $drc_file
+  detailed_route -output_drc $drc_file -droute_end_iter 30 -save_guide_updates -verbose 1
+  set markers [drc_count $drc_file]
+  puts "eco: $markers router DRC markers after clean-up $cleanup"
+  step_done "clean-up $cleanup"
+}
+
 # Save before the checks and extraction
 # Extraction drops the router's patches, so the database is written first, under a name
 # that becomes eco.odb only once the checks below pass. A stage that stops on them leaves it
@@ -289,14 +320,13 @@ set routed_file ${prefix}_unchecked.odb
 write_db $routed_file
 
 # Markers
-# A tear-up round of the nets at T12's 4 markers took 47 minutes and left 6, so this stage has no
-# such rounds: its markers go to sign-off. More than 5 above the routing stage's count means that
-# the router did not settle, and the stage stops.
-set marker_limit [expr {$route_markers + 5}]
-if {$markers > $marker_limit} {
-  error "eco: $markers DRC markers remain, above the limit of $marker_limit (routing stage $route_markers), see $drc_file"
+# More markers than the routing stage left are reported in the figures, and the round driver
+# then does not keep the round.
+if {$markers > $route_markers} {
+  puts "eco: WARNING $markers DRC markers remain, more than the routing stage's $route_markers, see $drc_file"
+} elseif {$markers > 0} {
+  puts "eco: WARNING $markers DRC markers remain, as many as the routing stage left, see $drc_file"
 }
-if {$markers > 0} { puts "eco: WARNING $markers DRC markers remain, see $drc_file" }
 
 set antenna_nets [check_antennas -report_file ${prefix}_antenna.rpt]
 if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations, see ${prefix}_antenna.rpt" }
@@ -351,6 +381,7 @@ puts $handle [format "estimate_setup_wns_ss %.1f" [lindex [dict get $repaired SS
 puts $handle [format "extracted_setup_wns_ss %.1f" [lindex [dict get $final SS] 0]]
 puts $handle [format "extracted_setup_tns_ss %.1f" [lindex [dict get $final SS] 1]]
 puts $handle "markers $markers"
+puts $handle "route_markers $route_markers"
 close $handle
 
 # Stop when hold lost margin

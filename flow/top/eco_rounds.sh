@@ -40,12 +40,16 @@ for (( round = 1; round <= rounds; round++ )); do
   extracted=$(figure "$figures" extracted_setup_wns_ss)
   tns=$(figure "$figures" extracted_setup_tns_ss)
   markers=$(figure "$figures" markers)
+  route_markers=$(figure "$figures" route_markers)
   start=${kept_wns:-$(awk '$1 == "setup" && $2 == "WNS" && $4 == "SS" { print $5; exit }' "$out/eco_round${round}_report.txt")}
 
   # Keep a round that gains, and stop on a small gain, a met target or a wrong estimate
   gain=$(awk -v a="$extracted" -v b="$start" 'BEGIN { printf "%.1f", a - b }')
   error=$(awk -v a="$estimate" -v b="$extracted" 'BEGIN { d = a - b; printf "%.1f", d < 0 ? -d : d }')
-  if awk -v g="$gain" 'BEGIN { exit !(g > 0) }'; then
+  # A round that leaves more router markers than the routing stage is not kept, whatever it gains
+  if (( markers > route_markers )); then
+    verdict="no, $markers router markers against the routing stage's $route_markers"
+  elif awk -v g="$gain" 'BEGIN { exit !(g > 0) }'; then
     kept=$round
     kept_wns=$extracted
     odb=$out/eco_round${round}.odb
@@ -56,6 +60,7 @@ for (( round = 1; round <= rounds; round++ )); do
   fi
   printf '%-6s %-9s %-12s %-13s %-17s %-8s %s\n' "$round" "$start" "$estimate" "$extracted" "$tns" "$markers" "$verdict" >> "$summary"
   echo "eco: round $round estimated $estimate ps and extracted $extracted ps at SS (gain $gain ps, estimate off by $error ps)"
+  if (( markers > route_markers )); then echo "eco: round $round left $markers router markers, stopping"; break; fi
   if awk -v w="$extracted" 'BEGIN { exit !(w >= 0) }'; then echo "eco: setup met at SS"; break; fi
   if awk -v e="$error" 'BEGIN { exit !(e > 15) }'; then echo "eco: the estimate is $error ps off the extraction, stopping"; break; fi
   if awk -v g="$gain" 'BEGIN { exit !(g < 5) }'; then echo "eco: the round gained under 5 ps, stopping"; break; fi
