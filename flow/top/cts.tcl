@@ -98,11 +98,26 @@ set tap [new_cell BUFx16f_ASAP7_75t_L clk_partition_tap $tap_x $tap_y]
 set tap_net [new_clock_net clk_partition]
 [$tap findITerm A] connect $core_clk
 [$tap findITerm Y] connect $tap_net
-foreach iterm $partition_pins { $iterm connect $tap_net }
 puts [format "cts: partition tap at (%.1f, %.1f) um on the root net" $tap_x $tap_y]
+
+# One buffer beside each partition's clock pin, fed from the tap
+# Driving the four pins' 90 fF of wire itself, the tap gave them 130 to 143 ps of slew at SS in
+# run T17. The partition's timing view is written with a sharp edge at its clk pin, and flat
+# timing of T17 found the partition's clock entry (pin to first tree buffer) 48 ps of wire and
+# 42 ps of buffer, against a view that had the head outputs 62 ps earlier than flat timing did.
+# With a buffer at each pin, the edge at the pin is sharp and the four branches stay alike.
 foreach iterm $partition_pins x $pin_xs y $pin_ys {
-  puts [format "cts: %s clock pin at (%.1f, %.1f) um, %.1f um from the tap" [[$iterm getInst] getName] \
-    $x $y [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+  set partition [$iterm getInst]
+  set box [$partition getBBox]
+  set east [expr {abs($x * $dbu - [$box xMax]) < abs($x * $dbu - [$box xMin])}]
+  set buffer_x [expr {$east ? $x + 1.0 : $x - 3.0}]
+  set buffer [new_cell BUFx16f_ASAP7_75t_L [$partition getName]_clock_buffer $buffer_x $y]
+  set pin_net [new_clock_net [$partition getName]_clk]
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  puts [format "cts: %s clock pin at (%.1f, %.1f) um, %.1f um from the tap, buffer on the %s side" \
+    [$partition getName] $x $y [expr {abs($x - $tap_x) + abs($y - $tap_y)}] [expr {$east ? "east" : "west"}]]
 }
 
 # Hang each PC macro on a buffer beside the nearest leaf buffer
