@@ -18,7 +18,7 @@ proc hold_port_nets_untouched {} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set loads [$net getITerms]
     if {[llength $loads] != 1} continue
-    if {![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     if {[$net isDoNotTouch]} continue
     $net setDoNotTouch 1
     lappend held $net
