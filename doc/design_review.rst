@@ -267,7 +267,10 @@ Review of the routed design
 ---------------------------
 
 The routed design of runs R4 and T15 was reviewed against the requirements
-and the plan. Rows L1 to L5 give what was found.
+and the plan. Rows L1 to L5 give what was found. Rows L6 to L9 come from
+the flat timing of T17 (``make checks-flat`` on its sign-off netlists and
+parasitics) set beside the top's own sign-off, from R9's drop map and from
+T17's ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +346,55 @@ and the plan. Rows L1 to L5 give what was found.
      - The plan gives the measured counts, the specification's figures and
        where the top's cells go (the committed map takes about 10,200).
      - Plan, Sizes.
+   * - L6
+     - The partition's timing view gives each input's setup and hold as a
+       single value, and ``flow/cluster/views.tcl`` wrote it with no driving
+       cell on any input, so at an input slew of 0. The partition's hold
+       repair also put its delay cells between a dispatch pin and its input
+       buffer, so the pin drove a wire across the partition. In T17 the top's
+       sign-off read ``u_cluster0/disp_entry[144]`` at -17.4 ps through the
+       view, and flat timing read the same path -74.1 ps: the top's OAI21x1
+       drove 280 ps of slew into that wire and four delay cells.
+     - High
+     - The views keep the SDC's driving cell on every data input and leave
+       it out on ``clk`` alone. The input port nets are held dont_touch
+       during hold repair (``flow/common/port_nets.tcl``), so delay cells go
+       behind the input buffer. R10's view gives that pin +4.3 ps of setup
+       where R6's gave -12.4 ps.
+     - Flat timing (``make checks-flat``) on the next signed run, set beside
+       the top's sign-off.
+   * - L7
+     - The tap drove the four partition clock pins' 90 fF itself, and the
+       pins saw 130 to 143 ps of slew at SS in T17. The partition's view is
+       written with a sharp edge at ``clk``. Flat timing found the partition's
+       clock entry (48 ps of wire and a 42 ps buffer to the first tree
+       buffer) slower than the view allows, and read the retire loop path
+       ``u_cluster0/head_entry[98]`` to ``u_cluster3`` at -36.4 ps where the
+       top's sign-off read +38.7 ps through the views. The top's repair never
+       saw the loop as critical, and the merger's part of it took about 800 ps
+       against the plan's 620 ps, on x1 cells.
+     - High
+     - The tap drives four BUFx16f, one beside each partition's clock pin
+       (``flow/top/cts.tcl``), so each pin sees a sharp edge and the four
+       branches stay alike.
+     - The top's clock report (``partition_pin_spread_ps``) and the flat
+       timing script's loop table, on the next signed run.
+   * - L8
+     - The partition's M5 supply pairs started 0.6 um into the core, so the
+       last VDD strap lay 2.1 um inside the east edge, and the head drivers
+       at the east pins, under the south M6 band, drew their current along
+       the M2 rails. R9 read 0.427% of drop on VDD at (70.6, 12.7) um against
+       0.4%, while VSS, whose last strap lies at the edge, passed.
+     - Medium
+     - The pairs start 0.312 um in, so the 33rd pair fits inside the east
+       edge. The shift is a whole number of M3 and M5 tracks.
+     - The partition's sign-off IR check.
+   * - L9
+     - The top's ECO stage accepted up to 5 router markers above the routing
+       stage's count. In T17 its round left 2, and one became an LVS short
+       (VSS to ``net12493`` on M5) with a clock-pin slew miss beside it.
+     - High
+     - The stage tears up the signal nets at its own markers and routes them
+       again, twice at most, and the round driver keeps no round that
+       leaves more markers than the routing stage.
+     - The ECO stage's round table (``eco_rounds.txt``).

@@ -164,8 +164,12 @@ Partition capture (pin, buffer, select)       220 ps
 
 The head and count flops are LVT. The four partitions' clock pins are fed
 from one tap of the top's tree, placed at the centre of the four pins so that
-its four branches have the same length, and the top balances its own flops to
-the partitions' insertion delay. The tap first stood at the centroid of the
+its four branches have the same length, through a BUFx16f beside each pin,
+and the top balances its own flops to the partitions' insertion delay. The
+buffers give each pin the sharp edge for which the partition's timing view is
+written: driven by the tap alone, the pins saw 130 to 143 ps of slew in run
+T17, and flat timing then read the loop 75 ps worse than the top's sign-off
+through the views (design review L7). The tap first stood at the centroid of the
 merger's cells, and in run T15 the four pins arrived 193.7 to 234.0 ps, a
 spread that enters the loop in full against the 55 ps above. The clock
 reports of the top's tree and routing stages give the spread
@@ -248,6 +252,10 @@ a pin, a buffer and a setup.
 
 Minimum delays are 0 ps on every port. Hold across the boundary is timed at
 the top through the partition's fast view, and by the flat timing script.
+The partition's hold repair leaves its input port nets alone, so its delay
+cells stand behind the input buffer and each pin keeps one short load. The
+view's setup and hold figures are single values, taken at the driver below on
+every data input and at a sharp edge on ``clk`` (design review L6).
 Shift mode keeps the same figures against its 20 ns clock. The driver is
 BUFx2_ASAP7_75t_R on every input and the load 8 fF on every output, as at the
 top, except on the heads.
@@ -347,6 +355,10 @@ bank counts 1.5 mW and every PC macro 2 mW. The kit's fakeregfile views carry
 placeholder internal power of about 4.6 mW a macro at 850 MHz, so the flow
 makes run-time copies of those views without power tables, and each macro
 then counts exactly the figure above.
+
+In the partition the M5 supply pairs stand on a 2.16 um pitch from 0.312 um
+inside the core, so that the last pair lies inside the east edge beside the
+head drivers (design review L8).
 
 Bumps form a 50 um array with VDD and VSS alternating as a checkerboard, so
 bumps of one rail are 71 um apart on the diagonal. Each bump feeds the M9
