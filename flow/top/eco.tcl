@@ -285,9 +285,13 @@ puts "eco: $markers router DRC markers"
 
 # Clean up new markers
 # A marker above the routing stage's count is the ECO's own: in T17 one of two such markers
-# became a short at sign-off. The signal nets that the report names at each marker lose their
-# wires and the router runs again, twice at most. A round that still leaves more markers than
-# the routing stage is not kept (eco_rounds.sh).
+# became a short at sign-off. Its net (net12493) had a load resized from INVx1 to INVx2, and
+# tearing up the net alone twice left the same 2 markers (probe E12). So the first clean-up puts
+# the cells on the marked nets whose footprint the repair changed back to their routing-stage
+# master, where that is no wider, and the second tears up the marked nets alone. Each tears up
+# the nets, routes them globally again and runs the detailed router. A round that still leaves
+# more markers than the routing stage is not kept (eco_rounds.sh).
+# cleanup-procs-begin
 proc marker_nets {file} {
   set handle [open $file]
   set names {}
@@ -300,10 +304,58 @@ proc marker_nets {file} {
   close $handle
   return $names
 }
+
+# Put the resized cells on the named nets back to their routing-stage master; returns the cells
+proc revert_resized {names} {
+  set reverted {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $::before_cells $inst_name] || $inst in $reverted} continue
+      set old [lindex [dict get $::before_cells $inst_name] 0]
+      set now [[$inst getMaster] getName]
+      if {[footprint $old] eq [footprint $now]} continue
+      set old_master [[ord::get_db] findMaster $old]
+      if {$old_master eq "NULL" || [$old_master getWidth] > [[$inst getMaster] getWidth]} continue
+      $inst swapMaster $old_master
+      puts "eco: $inst_name back from $now to $old"
+      lappend reverted $inst
+    }
+  }
+  return $reverted
+}
+
+# Signal nets on the given cells, added to a list of names
+proc nets_of {insts names} {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $names} continue
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Tear up the named nets and route them globally again; returns the number torn up
+proc reroute_globally {names} {
+  global_route -start_incremental
+  set torn [tear_up $names]
+  global_route -end_incremental -allow_congestion
+  return $torn
+}
+# cleanup-procs-end
+
 for {set cleanup 1} {$markers > $route_markers && $cleanup <= 2} {incr cleanup} {
   set names [marker_nets $drc_file]
-  set torn [tear_up $names]
-  puts "eco: clean-up $cleanup: $markers markers, [llength $names] signal nets named, $torn torn up: $names"
+  set reverted {}
+  if {$cleanup == 1} { set reverted [revert_resized $names] }
+  set names [nets_of $reverted $names]
+  set torn [reroute_globally $names]
+  puts "eco: clean-up $cleanup: $markers markers, [llength $reverted] cells back to their routing-stage master, $torn of [llength $names] nets torn up and routed again: $names"
   if {!$torn} break
   file delete -force $drc_file
   detailed_route -output_drc $drc_file -droute_end_iter 30 -save_guide_updates -verbose 1
