@@ -505,6 +505,41 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 0
      - 0 after routing, 2 after the ECO
      -
+   * - R10
+     - rob_cluster
+     - ``make cluster THREADS=8`` from a checkout at 051fb9e, 11:55 to 12:43
+       on 2026-12-25: M5 pairs to the east edge, port nets held in hold
+       repair, views with input drive; sign-off FAIL (a stale IR row), slack
+       open, drop 0.325% (R16)
+     - -47.7
+     - -4,941
+     - +3.3 (FF)
+     - 0
+     - 0
+     -
+   * - E12
+     - rob_top
+     - the ECO stage at b8da471 on T17's routed database, 6 threads,
+       11:27 to 13:08, stopped: tearing up the marked net alone left its 2
+       markers (R16)
+     - not extracted
+     -
+     -
+     -
+     - 2, 2 after one clean-up
+     -
+   * - T18
+     - rob_top
+     - ``make top THREADS=8 TOP_THREADS=8`` on R10's views from a checkout at
+       051fb9e (ECO stage as at 61184e5), 12:43 to 15:40: a buffer beside
+       each partition clock pin; sign-off FAIL on stale rows, slack open
+       (R16)
+     - -27.7 (-191.7 routed, -7.8 estimated)
+     - -339.7
+     - +8.7 (FF)
+     - 0
+     - 1 after routing, 0 after the ECO
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -522,7 +557,8 @@ timing ECO stage in T14 and T15, the capture-mode reset exception),
 ``r14_make_signoff.rst`` (``make signoff`` from a clean checkout at commit
 538c065, and probes E7 to E9 on T15), ``r15_closure_first.rst`` (the first closure round:
 partition runs R6 to R9, top trials E10 and E11, top T17, the gate-level
-model, the ECO stage on extracted parasitics and the flush cap), ``history.rst`` (the README's account
+model, the ECO stage on extracted parasitics and the flush cap),
+``r16_closure_second.rst`` (T17 read flat, partition R10, probe E12, top T18), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 

@@ -113,3 +113,113 @@ puts such cells back to their routing-stage master (commit 61184e5, tried
 on T17's ECO database up to the global route); the detailed route of that
 path has not been run on T17. E12 was stopped in its second clean-up so
 that T18's detailed route had the memory.
+
+Top T18 on R10's views
+----------------------
+
+Changes (commits b8da471, 178c0d6 and 61184e5): a BUFx16f beside each
+partition clock pin, fed from the tap (review L7); the ECO stage cleans up
+its own markers and keeps no round that leaves more than the routing stage;
+its hold target is at least 8 ps. The floorplan carries the M5 grid on the
+M3 tracks (commit c78e456), routed here for the first time.
+
+T18 (``make top THREADS=8 TOP_THREADS=8`` from a checkout at 051fb9e, the
+ECO stage's file as at 61184e5, 12:43 to 15:40):
+
+=====================================  ==========  ==========
+Top                                    T17         T18
+=====================================  ==========  ==========
+Partition pin spread after the tree    2.2 ps      1.6 ps
+Partition pin spread after routing     6.8 ps      2.8 ps
+SS setup after routing (ps)            -105.3      -191.7
+Router markers after routing           0           1
+ECO round: estimate / extracted (ps)   +0.2/-16.2  -7.8/-27.7
+ECO round: TNS at SS (ps)              -122.5      -339.7
+FF hold after the ECO (ps)             +3.4        +8.7
+Router markers after the ECO           2           0
+SLVT after the ECO                     0.9%        1.4%
+Stage times: routing / ECO (min)       80 / 46     105 / 56
+=====================================  ==========  ==========
+
+The routing stage's marker was an M4 spacing miss between ``lane_entry[11]``
+and ``u_cluster0`` at the partition's east edge (80.82, 124.90) um, not the
+M3 pad marker of T13 and T15; the ECO round's reroute cleared it, and its
+clean-up was not needed. The round stopped after one because its estimate
+lay 19.9 ps off its extraction. The worst paths after it are input paths,
+``cmap_arch[37]`` into ``cmap_phys`` (-27.7 ps). Why the routing stage read
+86 ps more than T17's was not traced: its report keeps the figures and not
+the paths, and the ECO's sizing alone took it to -7.8 ps (estimate).
+
+T18's sign-off run (``signoff run signoff/rob_top.toml -j 8`` from a checkout
+at 61184e5 with R10's sign-off beside it, 15:40 to 16:20) ended FAIL with 23
+checks passed:
+
+::
+
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row rob_top:routing: remove the row
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row rob_top:lvs: remove the row
+    OPEN  slack        78 of 87 items passed
+            fail setup/func/SS: -0.02324 ns, u_dispatch.slot_cluster[3]_reg/QN to u_cluster2/disp_entry[35];
+                 66 of 6804 endpoints miss
+            fail hold/func/FF: -0.009673 ns, disp_entry[190] to slot_entry[190]_reg/D; 19 of 6800 endpoints miss
+            fail hold/shift/FF: -0.020974 ns, disp_entry[190] to slot_entry[190]_reg/D; 41 of 6802 endpoints miss
+    OPEN  electrical   13 of 25 items passed
+            fail slew/func/SS: 17 pins over; worst place15296/A 0.5033 ns (at most 0.32)
+    OPEN  clocks       26 of 29 items passed
+            fail port_skew/func/SS/clk: 0.058813 ns (at most 0.0588), free_preg[16]_reg/CLK at 0.4718, mean 0.4129
+    FAIL  record       14 of 19 items passed (runs/signoff.csv held T15's figures)
+
+DRC, LVS, routing, IR (1.13% VDD at ``u_pc_bank0``, 1.03% VSS at
+``u_cluster1``), gatesim (24 of 24) and the remaining checks pass. The routing
+and LVS rows were removed, and the slack, electrical and clocks rows given
+T18's figures. The hold misses are input paths, where the ECO stage had
+read +8.7 ps at FF: the flow times SS and FF in one session against one
+reference pin for the port delays, while sign-off takes one at each corner,
+so the flow's hold target does not reach sign-off's figure. That is left
+for the next round. ``make checks-vt``: SLVT 3.9% in the partition (988 of
+25,387 cells) and 1.4% at the top (498 of 35,968).
+
+Flat timing of T18
+------------------
+
+The first ``make checks`` on T18 could not run: the flat script found the
+partitions by the name ``u_cluster*``, which the new clock buffers
+(``u_cluster0_clock_buffer``) share, and stopped with "found 8 u_cluster
+instances, expected 4" in all eight sessions. It now finds them by their
+cell, ``rob_cluster``. ``make -j4 checks-flat`` from the same checkout with
+that script:
+
+==========================  ==========================  ==========================
+Session                     T17 (R6)                    T18 (R10)
+==========================  ==========================  ==========================
+func, capture, bist SS      -74.1 ps, 886 endpoints,    -87.1 ps, 414 endpoints,
+                            TNS -10,926 ps              TNS -6,651 ps
+Retire loop at SS           -36.4 ps                    -29.0 ps
+Loop from a head pin        -36.4 ps                    +16.4 to +48.2 ps
+func, capture, bist FF      hold -6.6 ps                hold -29.7 ps, 255 endpoints
+shift SS                    met                         met
+shift FF                    hold -15.4 ps               hold -32.3 ps
+==========================  ==========================  ==========================
+
+Every loop path from a partition's head pins now meets setup, so the buffer
+at each partition clock pin closed the launch side that L7 found. The loop's
+worst paths now start at the merger's own target registers and end behind
+``ret_heads`` (-29.0 ps into ``u_cluster3/head_pointer[7]_reg``). The worst
+path overall is a dispatch input, ``u_dispatch.slot_cluster[3]_reg`` into
+``u_cluster2``: the partition's delay cells now stand behind the input
+buffer, but that BUFx2 drives a 23 fF wire (102 ps) and four delay cells
+follow it (115 ps), which the partition's hold budget (0 ps minimum input
+delay) asks for. The hold misses are the top's input paths above.
+
+Next
+----
+
+* Derive the partition's minimum input delays and the ``ret_heads`` budget
+  from T18's flat arrivals (plan, Partition port budgets), then build the
+  partition and the top again.
+* Give the flow's hold repair the reference pin of each corner, or a margin
+  measured between the flow's and sign-off's port timing.
+* The 17 slew pins and the two port registers' skew at the top.
+* Release 1.0 once that round is signed off or has gone as far as it can.

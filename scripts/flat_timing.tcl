@@ -37,8 +37,10 @@ read_verilog $::env(TOP_NETLIST)
 link_design rob_top
 
 # Stop unless every partition copy is a netlist and every leaf cell is known
-set partitions [lsort -dictionary [lmap cell [get_cells -quiet u_cluster*] { get_full_name $cell }]]
-if {[llength $partitions] != 4} { error "flat: found [llength $partitions] u_cluster instances, expected 4" }
+# The top's clock buffers beside the partitions' pins share the u_cluster prefix, so the copies are
+# found by their cell, rob_cluster.
+set partitions [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == rob_cluster" *] { get_full_name $cell }]]
+if {[llength $partitions] != 4} { error "flat: found [llength $partitions] rob_cluster instances, expected 4" }
 foreach partition $partitions {
   if {![get_property [get_cells $partition] is_hierarchical]} {
     error "flat: $partition is linked to a Liberty cell, not to the partition netlist"

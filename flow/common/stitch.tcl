@@ -313,8 +313,9 @@ for {set chain 0} {$chain < $stitch_chain_count} {incr chain} {
   set partition_name -
 
   # Enter the partition chain through a lockup latch
-  # The latch holds the last top flop's data through the low phase, so the partition's later
-  # clock cannot take a bit early.
+  # The latch (DLLx1, open while its clock is low) closes at the top clock's rising edge and holds
+  # the last top flop's old bit through the high phase, so the partition's later rising edge
+  # still takes the old bit and not the one the top flop has just launched.
   if {[llength $stitch_partitions]} {
     set partition [$stitch_block findInst u_cluster[expr {$chain / 2}]]
     set partition_chain [expr {$chain % 2}]
