@@ -361,8 +361,10 @@ T17's ECO round.
        during hold repair (``flow/common/port_nets.tcl``), so delay cells go
        behind the input buffer. R10's view gives that pin +4.3 ps of setup
        where R6's gave -12.4 ps.
-     - Flat timing (``make checks-flat``) on the next signed run, set beside
-       the top's sign-off.
+     - Flat timing (``make checks-flat``). On T18 with R10 the delay cells
+       stand behind the input buffer, but the worst flat path is still a
+       dispatch input (-87.1 ps): a BUFx2 input buffer drives 23 fF, and four
+       delay cells follow for the 0 ps minimum input delay. Open.
    * - L7
      - The tap drove the four partition clock pins' 90 fF itself, and the
        pins saw 130 to 143 ps of slew at SS in T17. The partition's view is
@@ -377,8 +379,9 @@ T17's ECO round.
      - The tap drives four BUFx16f, one beside each partition's clock pin
        (``flow/top/cts.tcl``), so each pin sees a sharp edge and the four
        branches stay alike.
-     - The top's clock report (``partition_pin_spread_ps``) and the flat
-       timing script's loop table, on the next signed run.
+     - The top's clock report (``partition_pin_spread_ps``, 2.8 ps routed in
+       T18) and the flat timing script's loop table: on T18 every loop path
+       from a head pin meets setup (+16.4 ps and more; T17 -36.4 ps).
    * - L8
      - The partition's M5 supply pairs started 0.6 um into the core, so the
        last VDD strap lay 2.1 um inside the east edge, and the head drivers
@@ -388,7 +391,8 @@ T17's ECO round.
      - Medium
      - The pairs start 0.312 um in, so the 33rd pair fits inside the east
        edge. The shift is a whole number of M3 and M5 tracks.
-     - The partition's sign-off IR check.
+     - The partition's sign-off IR check: 0.325% VDD and 0.344% VSS in R10,
+       both at a bank.
    * - L9
      - The top's ECO stage accepted up to 5 router markers above the routing
        stage's count. In T17 its round left 2, and one became an LVS short
@@ -397,4 +401,6 @@ T17's ECO round.
      - The stage tears up the signal nets at its own markers and routes them
        again, twice at most, and the round driver keeps no round that
        leaves more markers than the routing stage.
-     - The ECO stage's round table (``eco_rounds.txt``).
+     - The ECO stage's round table (``eco_rounds.txt``): T18's round left 0
+       markers and needed no clean-up. The clean-up's detailed route after a
+       revert has not yet run on a real marker.
