@@ -181,6 +181,12 @@ so the flow's hold target does not reach sign-off's figure. That is left
 for the next round. ``make checks-vt``: SLVT 3.9% in the partition (988 of
 25,387 cells) and 1.4% at the top (498 of 35,968).
 
+A second run with ``--record`` (16:25 to 17:05, with the pending rows of
+commit 15aa007) reads SIGNOFF OPEN rob_top with 25 checks passed (slack,
+clocks, electrical and levels open) and wrote T18's figures to
+``runs/signoff.csv``; the partition's row there still holds R4's figures,
+within 2% of R10's (R10's record check passed).
+
 Flat timing of T18
 ------------------
 
