@@ -7,6 +7,10 @@ HANDOFF_CLUSTER_VIEWS ?= $(HANDOFF_CLUSTER)/views
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture bist
+# Constraint sets, MODE-CORNER
+HANDOFF_SDC_SETS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)-,$(HANDOFF_CORNERS)))
+handoff_mode = $(word 1,$(subst -, ,$(1)))
+handoff_corner = $(word 2,$(subst -, ,$(1)))
 
 # Stages that build the final databases; empty them to hand off the databases as they stand
 HANDOFF_DEPS ?= cluster top
@@ -43,17 +47,19 @@ handoff-cluster-views-%: $(HANDOFF_DEPS)
 	  --out $(HANDOFF_CLUSTER_OUT)/rob_cluster_$*.lib $(HANDOFF_CLUSTER_OUT)/rob_cluster_$*.spef \
 	  -- $(HANDOFF_CLUSTER_ENV) CORNER=$* SDC=$(CLUSTER_SDC) $(OPENROAD) flow/handoff/views.tcl
 
-# The mode sessions read the slow session's SPEF
-handoff-cluster-sdc-%: handoff-cluster-views-SS
+# One session for each mode and corner (handoff-cluster-sdc-MODE-CORNER), with that corner's SPEF
+handoff-cluster-sdc-%: $(addprefix handoff-cluster-views-,$(HANDOFF_CORNERS))
 	@$(STAGE) handoff-cluster-sdc-$* $(HANDOFF_LOG)/rob_cluster/sdc_$*.stamp \
-	  --in flow/handoff/sdc.tcl $(HANDOFF_COMMON) $(HANDOFF_CLUSTER)/final.odb $(HANDOFF_CLUSTER_OUT)/rob_cluster_SS.spef \
-	       $(HANDOFF_CONSTRAINTS)/rob_cluster.$*.sdc $(HANDOFF_SDC_HELPERS) \
-	  --out $(HANDOFF_CLUSTER_OUT)/rob_cluster.$*.sdc \
-	  -- $(HANDOFF_CLUSTER_ENV) MODE=$* SDC=$(HANDOFF_CONSTRAINTS)/rob_cluster.$*.sdc \
-	     SPEF=$(HANDOFF_CLUSTER_OUT)/rob_cluster_SS.spef $(OPENROAD) flow/handoff/sdc.tcl
+	  --in flow/handoff/sdc.tcl $(HANDOFF_COMMON) $(HANDOFF_CLUSTER)/final.odb \
+	       $(HANDOFF_CLUSTER_OUT)/rob_cluster_$(call handoff_corner,$*).spef \
+	       $(HANDOFF_CONSTRAINTS)/rob_cluster.$(call handoff_mode,$*).sdc $(HANDOFF_SDC_HELPERS) \
+	  --out $(HANDOFF_CLUSTER_OUT)/rob_cluster.$(call handoff_mode,$*).$(call handoff_corner,$*).sdc \
+	  -- $(HANDOFF_CLUSTER_ENV) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) \
+	     SDC=$(HANDOFF_CONSTRAINTS)/rob_cluster.$(call handoff_mode,$*).sdc \
+	     SPEF=$(HANDOFF_CLUSTER_OUT)/rob_cluster_$(call handoff_corner,$*).spef $(OPENROAD) flow/handoff/sdc.tcl
 
 handoff-cluster: handoff-cluster-gds handoff-cluster-netlist $(addprefix handoff-cluster-views-,$(HANDOFF_CORNERS)) \
-  $(addprefix handoff-cluster-sdc-,$(HANDOFF_MODES))
+  $(addprefix handoff-cluster-sdc-,$(HANDOFF_SDC_SETS))
 
 # Top, read with the partition views it was built against
 HANDOFF_PARTITION = $(HANDOFF_CLUSTER_VIEWS)/rob_cluster.lef \
@@ -83,16 +89,18 @@ handoff-top-views-%: $(HANDOFF_DEPS)
 	  --out $(HANDOFF_TOP_OUT)/rob_top_$*.lib $(HANDOFF_TOP_OUT)/rob_top_$*.spef \
 	  -- $(HANDOFF_TOP_ENV) CORNER=$* SDC=$(TOP_SDC) $(OPENROAD) flow/handoff/views.tcl
 
-handoff-top-sdc-%: handoff-top-views-SS
+handoff-top-sdc-%: $(addprefix handoff-top-views-,$(HANDOFF_CORNERS))
 	@$(STAGE) handoff-top-sdc-$* $(HANDOFF_LOG)/rob_top/sdc_$*.stamp \
 	  --in flow/handoff/sdc.tcl flow/top/corners.tcl $(HANDOFF_COMMON) $(HANDOFF_TOP)/final.odb $(HANDOFF_PARTITION) \
-	       $(HANDOFF_TOP_OUT)/rob_top_SS.spef $(HANDOFF_CONSTRAINTS)/rob_top.$*.sdc $(HANDOFF_SDC_HELPERS) \
-	  --out $(HANDOFF_TOP_OUT)/rob_top.$*.sdc \
-	  -- $(HANDOFF_TOP_ENV) MODE=$* SDC=$(HANDOFF_CONSTRAINTS)/rob_top.$*.sdc \
-	     SPEF=$(HANDOFF_TOP_OUT)/rob_top_SS.spef $(OPENROAD) flow/handoff/sdc.tcl
+	       $(HANDOFF_TOP_OUT)/rob_top_$(call handoff_corner,$*).spef \
+	       $(HANDOFF_CONSTRAINTS)/rob_top.$(call handoff_mode,$*).sdc $(HANDOFF_SDC_HELPERS) \
+	  --out $(HANDOFF_TOP_OUT)/rob_top.$(call handoff_mode,$*).$(call handoff_corner,$*).sdc \
+	  -- $(HANDOFF_TOP_ENV) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) \
+	     SDC=$(HANDOFF_CONSTRAINTS)/rob_top.$(call handoff_mode,$*).sdc \
+	     SPEF=$(HANDOFF_TOP_OUT)/rob_top_$(call handoff_corner,$*).spef $(OPENROAD) flow/handoff/sdc.tcl
 
 handoff-top: handoff-top-gds handoff-top-netlist $(addprefix handoff-top-views-,$(HANDOFF_CORNERS)) \
-  $(addprefix handoff-top-sdc-,$(HANDOFF_MODES))
+  $(addprefix handoff-top-sdc-,$(HANDOFF_SDC_SETS))
 
 # Check every view and write the manifest
 # This step runs each time, so that the commit, an emptied view or a stray file in the hand-off is seen.

@@ -126,8 +126,10 @@ for entry in args.level:
     views += [(f"{level}_{corner}.lib", "liberty", corner, final, odb,
                "func constraints without driving cell, derates or uncertainty") for corner in CORNERS]
     views += [(f"{level}_{corner}.spef", "spef", corner, final, odb, None) for corner in CORNERS]
-    views += [(f"{level}.{mode}.sdc", "sdc", mode, final, f"{odb} {args.constraints}/{level}.{mode}.sdc",
-               "resolved by write_sdc on the propagated tree at SS, TT and FF") for mode in MODES]
+    views += [(f"{level}.{mode}.{corner}.sdc", "sdc", f"{mode} {corner}", final,
+               f"{odb} {args.constraints}/{level}.{mode}.sdc",
+               f"resolved by write_sdc on the propagated tree, {corner} alone in the session")
+              for mode in MODES for corner in CORNERS]
 
     # Check each view
     rows = []

@@ -1,16 +1,18 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode at one corner
+# The port budgets are set against the mean clock arrival at the port registers, which differs
+# between corners, so each corner gets its own file, resolved in a session that holds that corner
+# alone, as sign-off times each corner in a session of its own.
 
 source $::env(FLOW_DIR)/handoff/load.tcl
 
 set mode $::env(MODE)
-set corners {SS TT FF}
-handoff_read_design $corners
+set corner $::env(CORNER)
+handoff_read_design [list $corner]
 
 # Read the wires before the constraints
 # The port budgets take their reference register from the propagated tree, which sign-off times
-# with extracted wires, so the SPEF is read first. A read without -corner leaves the fast corner
-# without wires, so it is read for each.
-foreach corner $corners { read_spef -corner $corner $::env(SPEF) }
+# with extracted wires, so the SPEF is read first.
+read_spef -corner $corner $::env(SPEF)
 
 # Read the mode with the tree built
 set ::clock_tree_built 1
@@ -18,7 +20,7 @@ read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Write the resolved constraints
-set sdc_file $out_dir/$level.$mode.sdc
+set sdc_file $out_dir/$level.$mode.$corner.sdc
 write_sdc -no_timestamp $sdc_file
 handoff_check_written $sdc_file
 
