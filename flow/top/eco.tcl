@@ -1,24 +1,71 @@
-# Top timing ECO, one round
+# Top timing ECO, one round, in phases
+# Each phase is a session of its own, run by eco_rounds.sh:
+#   swap     (round 1 only) reads the input database and its SPEF, repairs setup by threshold swaps
+#            alone, which keep every footprint, pin and wire, and writes ROUND_routed.odb;
+#   repair   reads the input database and its SPEF, repairs, routes the changed nets globally and
+#            writes ROUND_groute.odb and the round's state;
+#   route    runs the detailed router on ROUND_groute.odb and writes ROUND_routed.odb, or, when the
+#            router stops on a pin without an access point (DRT-1231), tears up that pin's net,
+#            writes ROUND_groute.odb again and exits with status 3;
+#   cleanup  routes the nets at new markers globally again and writes ROUND_groute.odb;
+#   finish   checks antennas, extracts, reports and writes ROUND.odb.
+# The detailed router runs once a session. In T19's round the router was run again in the session
+# in which it had stopped on DRT-1231: the rerun counted 3,281 markers from its first third on, the
+# same 3,281 stood after thirty passes and after a global reroute of the 1,859 nets that they
+# named, and the router's first run had found none up to where it stopped.
 
 source $::env(FLOW_DIR)/top/corners.tcl
 set out_dir $::env(OUT_DIR)
 set round $::env(ROUND)
+set phase $::env(PHASE)
+if {$phase ni {swap repair route cleanup finish}} { error "eco: unknown phase $phase" }
 set prefix $out_dir/eco_round$round
+set state_file ${prefix}_state.tcl
+set times_file ${prefix}_times.txt
+set groute_file ${prefix}_groute.odb
+set routed_file ${prefix}_routed.odb
+set drc_file ${prefix}_drc.rpt
 set_thread_count $::env(THREADS)
 set stage_start [clock seconds]
-set step_times {}
 
 proc step_done {name} {
   set seconds [expr {[clock seconds] - $::stage_start}]
-  lappend ::step_times $name $seconds
-  puts [format "eco: round %d, %s done at %d s" $::round $name $seconds]
+  set handle [open $::times_file a]
+  puts $handle [format "%-8s %-40s %6d" $::phase $name $seconds]
+  close $handle
+  puts [format "eco: round %d, %s, %s done at %d s" $::round $::phase $name $seconds]
 }
 
-puts "eco: round $round reading $::env(IN_ODB) and $::env(IN_SPEF)"
-top_read_design $::env(IN_ODB)
-top_read_sdc_propagated
-set_dont_use $kit_dont_use
+# The round's state, kept between the phases
+proc save_state {names} {
+  set handle [open $::state_file a]
+  foreach name $names { puts $handle [list set ::$name [set ::$name]] }
+  close $handle
+}
+proc load_state {} {
+  if {![file exists $::state_file]} { error "eco: missing state $::state_file" }
+  uplevel #0 [list source $::state_file]
+}
+
+# The database of this phase
+set in_file [dict get {swap {} repair {} route groute cleanup routed finish routed} $phase]
+if {$phase in {swap repair}} {
+  set in_file $::env(IN_ODB)
+  file delete -force $state_file $times_file $groute_file $routed_file $drc_file \
+    {*}[glob -nocomplain ${prefix}_drc_attempt*.rpt ${prefix}_drc_before_cleanup*.rpt]
+} elseif {$in_file eq "groute"} {
+  set in_file $groute_file
+} else {
+  set in_file $routed_file
+}
+if {![file exists $in_file]} { error "eco: missing database $in_file" }
+puts "eco: round $round, $phase phase, reading $in_file"
+top_read_design $in_file
 set block [ord::get_db_block]
+if {$phase in {swap repair finish}} {
+  top_read_sdc_propagated
+  set_dont_use $kit_dont_use
+}
 
 # Markers the routing stage left, the base of this stage's marker limit
 proc route_markers {file} {
@@ -36,12 +83,6 @@ puts "eco: the routing stage left $route_markers router markers"
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.15
-
-# Read the routed parasitics
-# The starting figures come from the previous round's SPEF, because extraction in this session
-# would drop the router's patches from the database that is written at the end.
-foreach corner $top_corners { read_spef -corner $corner $::env(IN_SPEF) }
-step_done "read_spef"
 
 proc corner_figures {} {
   set figures {}
@@ -66,21 +107,10 @@ proc corner_report {label} {
   return $figures
 }
 
-set start [corner_report "start"]
-set start_hold_ff [lindex [dict get $start FF] 2]
-
 # Footprint of a cell, the same for every threshold flavour
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
-}
-
-# Record placement and connectivity before the repair
-set before_cells {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before_cells [$inst getName] \
-    [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
 }
 
 proc net_pins {net} {
@@ -88,6 +118,228 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
+}
+
+# Pins over their slew limit at SS, parsed from the violator report; a line that is not understood
+# stops the stage.
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner SS
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin slew]} {
+      error "eco: slew report line not understood: $line"
+    }
+    dict set pins $pin $slew
+  }
+  return $pins
+}
+
+# cleanup-procs-begin
+# A net named in a marker report: the report escapes brackets, which the database may not
+proc find_marked_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
+  if {$net eq "NULL"} { error "eco: no net $name in the database" }
+  return $net
+}
+
+proc marker_nets {file} {
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  close $handle
+  return $names
+}
+
+# Put the resized cells on the named nets back to their routing-stage master; returns the cells
+proc revert_resized {names} {
+  set reverted {}
+  foreach name $names {
+    set net [find_marked_net $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $::before_cells $inst_name] || $inst in $reverted} continue
+      set old [lindex [dict get $::before_cells $inst_name] 0]
+      set now [[$inst getMaster] getName]
+      if {[footprint $old] eq [footprint $now]} continue
+      set old_master [[ord::get_db] findMaster $old]
+      if {$old_master eq "NULL" || [$old_master getWidth] > [[$inst getMaster] getWidth]} continue
+      $inst swapMaster $old_master
+      puts "eco: $inst_name back from $now to $old"
+      lappend reverted $inst
+    }
+  }
+  return $reverted
+}
+
+# Signal nets on the given cells, added to a list of names
+proc nets_of {insts names} {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $names} continue
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Tear up the named nets and route them globally again; returns the number torn up
+proc reroute_globally {names} {
+  global_route -start_incremental
+  set torn [tear_up $names]
+  global_route -end_incremental -allow_congestion
+  return $torn
+}
+# cleanup-procs-end
+# Tear up the wires of the named nets; returns the number torn up
+proc tear_up {names} {
+  set count 0
+  foreach name $names {
+    set net [find_marked_net $name]
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
+  }
+  return $count
+}
+
+proc drc_count {file} {
+  if {![file exists $file]} { error "eco: the router wrote no marker report $file" }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# ---------------------------------------------------------------- swap
+# Setup repair by threshold swaps alone, with no wire torn up and no detailed route
+# A swap between the L, R and SL flavours of a cell keeps its footprint and pin shapes, so the
+# routed wires and the extracted parasitics stay valid. On T19's routing-stage database this
+# took SS setup from -100.8 to -4.6 ps with 427 swaps on the routed parasitics, while each of
+# two rounds that also resized cells and added hold buffers ended in a detailed route whose
+# thirty passes left 3,281 markers in the north pin strip (record R18). Pin swaps are left out,
+# since they change a net's pins. Every cell, pin and net is checked to be as it was.
+if {$phase eq "swap"} {
+  foreach corner $top_corners { read_spef -corner $corner $::env(IN_SPEF) }
+  step_done "read_spef"
+  set start [corner_report "start"]
+  set start_hold_ff [lindex [dict get $start FF] 2]
+  set before_cells {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set before_cells [$inst getName] \
+      [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  set before_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+  set slew_before [slew_pins]
+
+  rename design_is_routed design_is_routed_kept
+  proc design_is_routed {args} { return 0 }
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_utilization 80
+  rename design_is_routed {}
+  rename design_is_routed_kept design_is_routed
+  step_done "repair_timing threshold swaps"
+
+  # The repair resizes some cells even so (in T19, input16998 from BUFx4f_ASAP7_75t_L to
+  # BUFx6f_ASAP7_75t_SL). Such a cell goes back to its own size in the flavour that the repair
+  # chose, or to its old master where that flavour has no such cell.
+  set kept_size 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} continue
+    set old_master [lindex [dict get $before_cells $name] 0]
+    set master [[$inst getMaster] getName]
+    if {[footprint $old_master] eq [footprint $master]} continue
+    regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour
+    set target [[ord::get_db] findMaster [footprint $old_master]_ASAP7_75t_$flavour]
+    if {$target eq "NULL"} { set target [[ord::get_db] findMaster $old_master] }
+    if {![$inst swapMaster $target]} { error "eco: swapMaster $name to [$target getName] failed" }
+    puts "eco: $name kept at its size, $master to [$target getName] (was $old_master)"
+    incr kept_size
+  }
+  puts "eco: $kept_size resized cells kept at their size"
+  set repaired [corner_report "estimate"]
+  set slew_after [slew_pins]
+
+  # Check that only flavours changed
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} { error "eco: the swap round added $name" }
+    lassign [dict get $before_cells $name] old_master x y orient
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] now_x now_y
+    if {[footprint $old_master] ne [footprint $master]} { error "eco: the swap round resized $name from $old_master to $master" }
+    if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} { error "eco: the swap round moved $name" }
+    if {$old_master ne $master} { incr swapped }
+  }
+  if {[llength [$block getInsts]] != [dict size $before_cells]} { error "eco: the swap round removed cells" }
+  set net_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    incr net_count
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      error "eco: the swap round changed the pins of $name"
+    }
+  }
+  if {$net_count != [dict size $before_nets]} { error "eco: the swap round changed the number of nets" }
+  puts "eco: $swapped cells swapped in threshold only, no cell added, removed, resized or moved, no net changed"
+
+  set slvt_limit 10.0
+  set share [slvt_share]
+  puts [format "eco: SLVT share %.1f%%" $share]
+  if {$share > $slvt_limit} { error "eco: SLVT share $share% is above $slvt_limit%" }
+
+  # The input's wires and markers stand
+  set in_drc $::env(IN_DRC)
+  set markers [drc_count $in_drc]
+  file copy -force $in_drc $drc_file
+  write_db $routed_file
+  set added 0
+  set removed 0
+  set resized 0
+  set moved 0
+  set unwired 0
+  set slew_resized 0
+  set dirty_count 0
+  save_state {route_markers start start_hold_ff repaired before_cells added removed resized swapped moved share
+              unwired slew_before slew_after slew_resized dirty_count markers}
+  puts "eco: wrote $routed_file, $markers router markers as in $in_drc"
+  step_done "write"
+}
+
+# ---------------------------------------------------------------- repair
+if {$phase eq "repair"} {
+
+# Read the routed parasitics
+# The starting figures come from the previous round's SPEF, because extraction in this session
+# would drop the router's patches from the database that is written at the end.
+foreach corner $top_corners { read_spef -corner $corner $::env(IN_SPEF) }
+step_done "read_spef"
+
+set start [corner_report "start"]
+set start_hold_ff [lindex [dict get $start FF] 2]
+
+# Record placement and connectivity before the repair
+set before_cells {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before_cells [$inst getName] \
+    [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
 }
 
 set before_nets {}
@@ -134,22 +386,6 @@ corner_report "after sizing"
 # brings the net's pins inside the limit, or else the strongest up to four times its drive.
 # Masters that the kit bars keep their size, except a scan flop (SDFH), which may take a
 # stronger scan flop: the bar keeps the repairs from turning plain logic into scan flops.
-# slew_pins: pins over their limit at SS, parsed from the violator report; a line that is not
-# understood stops the stage.
-proc slew_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner SS
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin slew]} {
-      error "eco: slew report line not understood: $line"
-    }
-    dict set pins $pin $slew
-  }
-  return $pins
-}
 proc net_worst_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -295,71 +531,6 @@ dict for {name values} $before_cells {
 }
 puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in threshold only, $moved moved"
 
-# cleanup-procs-begin
-# A net named in a marker report: the report escapes brackets, which the database may not
-proc find_marked_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
-  if {$net eq "NULL"} { error "eco: no net $name in the database" }
-  return $net
-}
-
-proc marker_nets {file} {
-  set handle [open $file]
-  set names {}
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
-    }
-  }
-  close $handle
-  return $names
-}
-
-# Put the resized cells on the named nets back to their routing-stage master; returns the cells
-proc revert_resized {names} {
-  set reverted {}
-  foreach name $names {
-    set net [find_marked_net $name]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $::before_cells $inst_name] || $inst in $reverted} continue
-      set old [lindex [dict get $::before_cells $inst_name] 0]
-      set now [[$inst getMaster] getName]
-      if {[footprint $old] eq [footprint $now]} continue
-      set old_master [[ord::get_db] findMaster $old]
-      if {$old_master eq "NULL" || [$old_master getWidth] > [[$inst getMaster] getWidth]} continue
-      $inst swapMaster $old_master
-      puts "eco: $inst_name back from $now to $old"
-      lappend reverted $inst
-    }
-  }
-  return $reverted
-}
-
-# Signal nets on the given cells, added to a list of names
-proc nets_of {insts names} {
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $names} continue
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-
-# Tear up the named nets and route them globally again; returns the number torn up
-proc reroute_globally {names} {
-  global_route -start_incremental
-  set torn [tear_up $names]
-  global_route -end_incremental -allow_congestion
-  return $torn
-}
-# cleanup-procs-end
-
 # Tear up the wires that no longer fit
 # A net is rerouted when its pin list changed or one of its cells was resized or moved. A threshold
 # swap keeps the wires.
@@ -407,81 +578,87 @@ global_connect
 global_route -end_incremental -allow_congestion
 step_done "global_route -end_incremental"
 
-# Detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not torn up.
-# Its wires are then torn up too and the router is run again. As in the routing stage, the router
-# stops at thirty passes.
-set drc_file ${prefix}_drc.rpt
-proc tear_up {names} {
-  set count 0
-  foreach name $names {
-    set net [find_marked_net $name]
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
-  }
-  return $count
+write_db $groute_file
+save_state {route_markers start start_hold_ff repaired before_cells added removed resized swapped moved share
+            unwired slew_before slew_after slew_resized}
+set handle [open $state_file a]
+puts $handle [list set ::dirty_count [dict size $dirty_nets]]
+close $handle
+puts "eco: wrote $groute_file"
+step_done "write"
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  file delete -force $drc_file
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_file -droute_end_iter 30 \
-                                          -save_guide_updates -verbose 1]} message]} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt > 3 || ![llength $pins]} { error "eco: detailed_route failed: $message" }
-  set names {}
-  foreach {- pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$slash < 0 || $inst eq "NULL"} { error "eco: detailed_route failed at pin $pin" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+# ---------------------------------------------------------------- route
+# As in the routing stage, the router stops at thirty passes. Each attempt keeps its own marker
+# report. A pin without an access point (DRT-1231) on a net that was not torn up ends the
+# attempt: that net's wires are torn up too (its global route stays) and the next session routes
+# again.
+if {$phase eq "route"} {
+  set attempt $::env(ATTEMPT)
+  set attempt_drc ${prefix}_drc_attempt$attempt.rpt
+  file delete -force $attempt_drc $drc_file $routed_file
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $attempt_drc -droute_end_iter 30 \
+                                         -save_guide_updates -verbose 1]} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins]} { error "eco: detailed_route failed: $message" }
+    set names {}
+    foreach {- pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} { error "eco: detailed_route failed at pin $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at pin $pin" }
+      lappend names [[$iterm getNet] getName]
+    }
+    set torn [tear_up $names]
+    puts "eco: attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access, $torn nets torn up: $names"
+    if {!$torn} { error "eco: the nets at the pins without access had no wires to tear up: $names" }
+    write_db $groute_file
+    step_done "attempt $attempt stopped on DRT-1231"
+    exit 3
   }
-  puts "eco: attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access, [tear_up $names] nets torn up"
-}
-unset route_log
-step_done "detailed_route"
-
-proc drc_count {file} {
-  if {![file exists $file]} { error "eco: the router wrote no marker report $file" }
-  set handle [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  set markers [drc_count $attempt_drc]
+  file copy -force $attempt_drc $drc_file
+  write_db $routed_file
+  puts "eco: attempt $attempt: $markers router DRC markers, wrote $routed_file"
+  set handle [open $state_file a]
+  puts $handle [list set ::markers $markers]
   close $handle
-  return $count
+  set handle [open ${prefix}_figures_route.txt w]
+  puts $handle "markers $markers"
+  close $handle
+  step_done "detailed_route attempt $attempt"
 }
-set markers [drc_count $drc_file]
-puts "eco: $markers router DRC markers"
 
+# ---------------------------------------------------------------- cleanup
 # Clean up new markers
 # A marker above the routing stage's count is the ECO's own: in T17 one of two such markers
 # became a short at sign-off. Its net (net12493) had a load resized from INVx1 to INVx2, and
 # tearing up the net alone twice left the same 2 markers (probe E12). So the first clean-up puts
 # the cells on the marked nets whose footprint the repair changed back to their routing-stage
 # master, where that is no wider, and the second tears up the marked nets alone. Each tears up
-# the nets, routes them globally again and runs the detailed router. A round that still leaves
-# more markers than the routing stage is not kept (eco_rounds.sh).
+# the nets and routes them globally again, and the next route phase runs the detailed router. A
+# round that still leaves more markers than the routing stage is not kept (eco_rounds.sh).
 
-for {set cleanup 1} {$markers > $route_markers && $cleanup <= 2} {incr cleanup} {
+# Status 4: no marked net had a wire to tear up.
+if {$phase eq "cleanup"} {
+  load_state
+  set cleanup $::env(CLEANUP)
   set names [marker_nets $drc_file]
   set reverted {}
   if {$cleanup == 1} { set reverted [revert_resized $names] }
   set names [nets_of $reverted $names]
+  file rename -force $drc_file ${prefix}_drc_before_cleanup$cleanup.rpt
   set torn [reroute_globally $names]
   puts "eco: clean-up $cleanup: $markers markers, [llength $reverted] cells back to their routing-stage master, $torn of [llength $names] nets torn up and routed again: $names"
-  if {!$torn} break
-  file delete -force $drc_file
-  detailed_route -output_drc $drc_file -droute_end_iter 30 -save_guide_updates -verbose 1
-  set markers [drc_count $drc_file]
-  puts "eco: $markers router DRC markers after clean-up $cleanup"
+  if {!$torn} { exit 4 }
+  write_db $groute_file
   step_done "clean-up $cleanup"
 }
 
-# Save before the checks and extraction
-# Extraction drops the router's patches, so the database is written first, under a name
-# that becomes eco.odb only once the checks below pass. A stage that stops on them leaves it
-# to be read.
-set routed_file ${prefix}_unchecked.odb
-write_db $routed_file
-
+# ---------------------------------------------------------------- finish
+if {$phase eq "finish"} {
+load_state
 # Markers
 # More markers than the routing stage left are reported in the figures, and the round driver
 # then does not keep the round.
@@ -493,7 +670,6 @@ if {$markers > $route_markers} {
 
 set antenna_nets [check_antennas -report_file ${prefix}_antenna.rpt]
 if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations, see ${prefix}_antenna.rpt" }
-
 
 # Extract and read the parasitics at each corner
 set spef_file ${prefix}.spef
@@ -524,7 +700,7 @@ puts $handle [format "%-32s %8d" "cells removed" $removed]
 puts $handle [format "%-32s %8d" "cells resized" $resized]
 puts $handle [format "%-32s %8d" "threshold swaps only" $swapped]
 puts $handle [format "%-32s %8d" "cells moved" $moved]
-puts $handle [format "%-32s %8d" "nets rerouted" [dict size $dirty_nets]]
+puts $handle [format "%-32s %8d" "nets rerouted" $dirty_count]
 puts $handle [format "%-32s %8.1f" "SLVT share (%)" $share]
 puts $handle [format "%-32s %8d" "router DRC markers" $markers]
 puts $handle [format "%-32s %8d" "router DRC markers before" $route_markers]
@@ -534,9 +710,10 @@ puts $handle [format "%-32s %8d" "slew pins at SS, estimate" [dict size $slew_af
 puts $handle [format "%-32s %8d" "slew pins at SS, extracted" [dict size $slew_extracted]]
 puts $handle [format "%-32s %8d" "drivers resized for slew" $slew_resized]
 puts $handle ""
-foreach {name seconds} $step_times {
-  puts $handle [format "%-32s %8d s" "$name at" $seconds]
-}
+puts $handle "phase    step                                     seconds into the phase"
+set times [open $times_file]
+puts -nonewline $handle [read $times]
+close $times
 close $handle
 puts [exec cat $report_file]
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 \
@@ -566,3 +743,4 @@ foreach corner $top_corners {
 file rename -force $routed_file ${prefix}.odb
 puts "eco: wrote ${prefix}.odb"
 step_done "round"
+}

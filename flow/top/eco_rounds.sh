@@ -17,9 +17,55 @@ figure() {
   echo "$value"
 }
 
+# One round, in the phases of eco.tcl
+# Each phase is a session of its own: the detailed router runs once a session. Round 1 repairs
+# by threshold swaps alone, which leave every wire in place, so it has no route phase. Later
+# rounds resize, buffer and route. A route phase that stops on a pin without an access point
+# (status 3) has torn up that pin's net, and the next route phase starts again. A round has at
+# most max_attempts route phases, and at most two clean-ups of new markers, each followed by a
+# route phase. A route that leaves more than ten times the routing stage's markers and 100 more
+# gets no clean-up, and the round ends there: T19's first routed round left 3,281 markers, and
+# a global reroute of the 1,859 nets that they named, followed by thirty router passes, left
+# 3,281.
+max_attempts=8
+route_markers=$(figure "$out/route_report.txt" drc_markers)
+run_round() {
+  local round=$1 odb=$2 spef=$3 drc=$4 attempt=0 cleanup=0 status markers
+  shift 4
+  local phase_env=(ROUND="$round" IN_ODB="$odb" IN_SPEF="$spef" ROUTE_REPORT="$out/route_report.txt" IN_DRC="$drc")
+  if (( round == 1 )); then
+    env "${phase_env[@]}" PHASE=swap "$@" || { echo "eco: round $round, swap phase FAILED" >&2; return 1; }
+    env "${phase_env[@]}" PHASE=finish "$@" || { echo "eco: round $round, finish phase FAILED" >&2; return 1; }
+    return 0
+  fi
+  env "${phase_env[@]}" PHASE=repair "$@" || { echo "eco: round $round, repair phase FAILED" >&2; return 1; }
+  while :; do
+    attempt=$(( attempt + 1 ))
+    if (( attempt > max_attempts )); then echo "eco: round $round, no route after $max_attempts attempts" >&2; return 1; fi
+    status=0
+    env "${phase_env[@]}" PHASE=route ATTEMPT=$attempt "$@" || status=$?
+    if (( status == 3 )); then echo "eco: round $round, route attempt $attempt stopped on a pin without access"; continue; fi
+    (( status == 0 )) || { echo "eco: round $round, route phase FAILED ($status)" >&2; return 1; }
+    markers=$(figure "$out/eco_round${round}_figures_route.txt" markers)
+    if (( markers > 10 * route_markers + 100 )); then
+      echo "eco: round $round, $markers router markers against the routing stage's $route_markers, no clean-up" >&2
+      return 1
+    fi
+    if (( markers > route_markers && cleanup < 2 )); then
+      cleanup=$(( cleanup + 1 ))
+      status=0
+      env "${phase_env[@]}" PHASE=cleanup CLEANUP=$cleanup "$@" || status=$?
+      if (( status == 4 )); then break; fi
+      (( status == 0 )) || { echo "eco: round $round, clean-up $cleanup FAILED ($status)" >&2; return 1; }
+      continue
+    fi
+    break
+  done
+  env "${phase_env[@]}" PHASE=finish "$@" || { echo "eco: round $round, finish phase FAILED" >&2; return 1; }
+}
+
 # Run the rounds
-# Each round is a session of its own, because extraction drops the router's patches from the
-# database in memory. A round starts from the last round that was kept.
+# A round starts from the last round that was kept.
 odb=$out/route.odb
 spef=$out/route.spef
 drc=$out/route_drc.rpt
@@ -29,8 +75,8 @@ summary=$out/eco_rounds.txt
 echo "round  start_ss  estimate_ss  extracted_ss  extracted_tns_ss  markers  kept" > "$summary"
 for (( round = 1; round <= rounds; round++ )); do
   echo "eco: round $round of $rounds from $odb"
-  rm -f "$out/eco_round${round}.odb" "$out/eco_round${round}_figures.txt"
-  if ! ROUND=$round IN_ODB=$odb IN_SPEF=$spef ROUTE_REPORT=$out/route_report.txt IN_DRC=$drc "$@"; then
+  rm -f "$out/eco_round${round}.odb" "$out/eco_round${round}_figures.txt" "$out/eco_round${round}_figures_route.txt"
+  if ! run_round "$round" "$odb" "$spef" "$drc" "$@"; then
     if (( round == 1 )); then echo "eco: round 1 FAILED" >&2; exit 1; fi
     echo "eco: round $round FAILED, keeping round $kept (0 is the routing stage's database)"
     printf '%-6s %-9s %-12s %-13s %-17s %-8s %s\n' "$round" - - - - - "no, the round failed" >> "$summary"
