@@ -220,30 +220,37 @@ proc drc_count {file} {
   return $count
 }
 
+# Read the input's parasitics and record its timing, cells and nets
+# The starting figures come from the input's SPEF, because extraction in this session would drop
+# the router's patches from the database that is written at the end.
+proc record_start {} {
+  foreach corner $::top_corners { read_spef -corner $corner $::env(IN_SPEF) }
+  step_done "read_spef"
+  set ::start [corner_report "start"]
+  set ::start_hold_ff [lindex [dict get $::start FF] 2]
+  set ::before_cells {}
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set ::before_cells [$inst getName] \
+      [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  set ::before_nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::before_nets [$net getName] [net_pins $net]
+  }
+}
+
 # ---------------------------------------------------------------- swap
 # Setup repair by threshold swaps alone, with no wire torn up and no detailed route
 # A swap between the L, R and SL flavours of a cell keeps its footprint and pin shapes, so the
 # routed wires and the extracted parasitics stay valid. On T19's routing-stage database this
-# took SS setup from -100.8 to -4.6 ps with 427 swaps on the routed parasitics, while each of
-# two rounds that also resized cells and added hold buffers ended in a detailed route whose
-# thirty passes left 3,281 markers in the north pin strip (record R18). Pin swaps are left out,
-# since they change a net's pins. Every cell, pin and net is checked to be as it was.
+# took SS setup from -100.8 to -10.9 ps with 428 swaps, estimate and extraction alike, while two
+# rounds that also resized cells and added hold buffers ended in detailed routes that left
+# thousands of markers in the north pin strip (record R18). Pin swaps are left out, since they
+# change a net's pins. Every cell, pin and net is checked to be as it was.
 if {$phase eq "swap"} {
-  foreach corner $top_corners { read_spef -corner $corner $::env(IN_SPEF) }
-  step_done "read_spef"
-  set start [corner_report "start"]
-  set start_hold_ff [lindex [dict get $start FF] 2]
-  set before_cells {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set before_cells [$inst getName] \
-      [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  set before_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_pins $net]
-  }
+  record_start
   set slew_before [slew_pins]
 
   rename design_is_routed design_is_routed_kept
@@ -325,28 +332,7 @@ if {$phase eq "swap"} {
 # ---------------------------------------------------------------- repair
 if {$phase eq "repair"} {
 
-# Read the routed parasitics
-# The starting figures come from the previous round's SPEF, because extraction in this session
-# would drop the router's patches from the database that is written at the end.
-foreach corner $top_corners { read_spef -corner $corner $::env(IN_SPEF) }
-step_done "read_spef"
-
-set start [corner_report "start"]
-set start_hold_ff [lindex [dict get $start FF] 2]
-
-# Record placement and connectivity before the repair
-set before_cells {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before_cells [$inst getName] \
-    [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
-}
-
-set before_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
-}
+record_start
 
 # Open the incremental global route, so that moved and new cells' nets get new guides
 global_route -start_incremental
