@@ -454,12 +454,34 @@ T17's ECO round.
        counts.
    * - L14
      - In T19's ECO round the detailed router stopped twice on a pin without
-       access (DRT-1231) on flops that the round had not touched, the stage
-       tore up those pins' nets after the incremental global route had
-       closed, and the route that followed ended at 3,281 markers, which a
-       global reroute of 1,859 nets left as they were.
+       access (DRT-1231) on flops that the round had not touched, and the
+       route that followed ended at 3,281 markers, which a global reroute of
+       1,859 nets left as they were. Run again with each route in a session
+       of its own (R18), the first pass counted 3,281 to 3,285 markers a
+       third of the way in, and two passes left 1,755, nearly all in the
+       north pin strip (x 130 to 200 um, y 200 to 224 um) on nets that the
+       round had not touched. The router's first pass reroutes the whole
+       top, and on T19's routing it does not converge in the strip.
      - High
-     - None yet. The cause is not traced (the clean-up deleted the marker
-       report). The retry should tear up inside an incremental global route
-       and keep each report.
-     - Open; T19 (record R17).
+     - Each phase of a round is a session of its own, and each route
+       attempt keeps its marker report. Round 1 swaps threshold flavours
+       only, which keeps every wire: on T19 it took SS setup from -100.8 to
+       -10.9 ps with no route. A routed round that leaves more than ten
+       times the routing stage's markers plus 100 ends without clean-up and
+       is not kept. Why the strip does not converge is not found.
+     - The ECO stage's round table and each round's report (R18). The
+       clean-up phase has not run in the new form.
+   * - L15
+     - T19's routing stage left 15 markers: shorts of five top nets into
+       ``u_cluster0``'s M4 obstruction and into the top's M6 band blockage
+       at the partition's east edge (x 80.6 to 81.0 um, y 122 to 127 um,
+       inside the band from 119.4 to 129.8 um), and of two
+       ``u_pc_bank0.rdata`` nets at that macro's pins inside the band from
+       150.7 to 161.2 um. The router reaches pins that lie under a blocked
+       M6 band through vias whose M6 pads fall in the band.
+     - High
+     - None yet. Pins that the top reaches beside a band need room on M4
+       and M5 to leave the pin without M6, or the band must not lie over
+       the pin's edge; either changes the partition's pins or the floorplan
+       and needs a new top route.
+     - Open; T19 routing stage (record R18).
