@@ -453,22 +453,24 @@ T17's ECO round.
      - The top's sign-off (electrical) and the ECO round report's slew
        counts.
    * - L14
-     - In T19's ECO round the detailed router stopped twice on a pin without
-       access (DRT-1231) on flops that the round had not touched, and the
-       route that followed ended at 3,281 markers, which a global reroute of
-       1,859 nets left as they were. Run again with each route in a session
-       of its own (R18), the first pass counted 3,281 to 3,285 markers a
-       third of the way in, and two passes left 1,755, nearly all in the
-       north pin strip (x 130 to 200 um, y 200 to 224 um) on nets that the
-       round had not touched. The router's first pass reroutes the whole
-       top, and on T19's routing it does not converge in the strip.
+     - In T19's ECO round (39 cells resized, 13 moved, 121 nets torn up) the
+       detailed router stopped twice on a pin without access (DRT-1231) on
+       flops that the round had not touched, and the route that followed
+       ended at 3,281 markers, which a global reroute of 1,859 nets left as
+       they were. Run again with each route in a session of its own (R18),
+       the first pass left 10,172 markers and the second 1,755, 89% of them
+       in the north pin strip on nets that the round had not touched, so
+       the session was not the cause.
      - High
      - Each phase of a round is a session of its own, and each route
        attempt keeps its marker report. Round 1 swaps threshold flavours
-       only, which keeps every wire: on T19 it took SS setup from -100.8 to
-       -10.9 ps with no route. A routed round that leaves more than ten
-       times the routing stage's markers plus 100 ends without clean-up and
-       is not kept. Why the strip does not converge is not found.
+       only, which keeps every wire (T19: SS -100.8 to -10.9 ps, no route),
+       so the routed rounds after it change far less: in the release run
+       round 2 tore up 32 nets, its first pass left 641 markers and its
+       26th none, and round 3 (57 nets) reached none in 6. A routed round
+       that leaves more than ten times the routing stage's markers plus 100
+       ends without clean-up and is not kept. Why the larger change did not
+       converge in the strip was not found.
      - The ECO stage's round table and each round's report (R18). The
        clean-up phase has not run in the new form.
    * - L15
@@ -480,8 +482,11 @@ T17's ECO round.
        150.7 to 161.2 um. The router reaches pins that lie under a blocked
        M6 band through vias whose M6 pads fall in the band.
      - High
-     - None yet. Pins that the top reaches beside a band need room on M4
-       and M5 to leave the pin without M6, or the band must not lie over
-       the pin's edge; either changes the partition's pins or the floorplan
-       and needs a new top route.
-     - Open; T19 routing stage (record R18).
+     - The ECO's routed rounds tear up the nets at the input's markers and
+       route them again (commit f24cfd6): in the release run round 2 left
+       none. The cause stands in the floorplan: a later route of the top
+       may meet it again, and only an ECO round that converges clears it.
+       Keeping the partition's pins and the macros' pin edges clear of the
+       bands, or the bands off the pin edges, would remove it; neither is
+       done.
+     - The routing stage's and the ECO rounds' marker reports (R18).

@@ -6,9 +6,10 @@ holds four copies of the hardened partition ``rob_cluster`` in its corners,
 the PC table of eight register files and the top's own logic in a central
 column, and a pin strip along its north edge. Its signals are routed on M2 to
 M7. M8 and M9 carry only the supply grid, which is fed from bumps on M9, so
-the block has no supply pins. The figures below come from release 1.0, run T18 of the top
-(the routed, ECO'd and finished database) with run R10 of the
-partition, unless a line names another run. The ports and their cycle rules
+the block has no supply pins. The figures below come from release 1.1, run
+T19 of the top (the routed, ECO'd and finished database) with run R11 of the
+partition, signed off in the release run (``runs/r18_eco_swap.rst``), unless
+a line names another run. The ports and their cycle rules
 are in :doc:`interface`, and the test pins and their protocol in
 :doc:`test_protocol`.
 
@@ -147,7 +148,7 @@ Band    Over                   y (um)                   x (um)
 ======  =====================  =======================  ==========
 
 ``scripts/check_floorplan.py`` checks the bands at both levels, and passed on
-T18 and R10 (18 items).
+T19 and R11 in the release run.
 
 Power grid
 ----------
@@ -209,7 +210,7 @@ Clocks and resets
 BUFx16f root driver stand beside the pin, about 3 um inside the die, and the
 tree feeds the top's flops from there. A BUFx16f tap at the centre of the
 four partition clock pins drives one BUFx16f beside each pin, so the pins
-arrive within 2.8 ps of each other (T18, routed), and each PC macro hangs
+arrive within 6.9 ps of each other (T19, routed), and each PC macro hangs
 on a buffer about one stage ahead of the registers because its inputs need
 50 ps of hold. ``tck`` enters at x = 95.481 um and clocks the TAP. In scan
 shift it also drives the core through the clock mux. The two clocks are
@@ -217,18 +218,18 @@ asynchronous. The BIST start and done levels cross between them through
 two-flop synchronizers, and the fail bits are held while done crosses.
 
 The port budgets count from the mean arrival of each clock at its registers.
-T18's sign-off gives these arrivals after the clock pin.
+The release run's sign-off gives these mean arrivals after the clock pin.
 
 =============================  ==========  ==========  ==========
 Clock                          SS (ps)     TT (ps)     FF (ps)
 =============================  ==========  ==========  ==========
-clk at the top's registers     412.9       305.3       245.5
-tck at the TAP                 125.3       89.1        69.4
-tck through the mux in shift   479.7       349.0       276.8
+clk at the top's registers     378.0       282.1       229.2
+tck at the TAP                 118.5       84.4        65.9
+tck through the mux in shift   441.5       324.1       259.8
 =============================  ==========  ==========  ==========
 
 Every flop in the ``clk`` domain resets synchronously, so ``clk`` must run
-while ``rst_n`` is low. The netlist check on T18 starts every flop at X,
+while ``rst_n`` is low. The netlist check on T19 starts every flop at X,
 holds both resets for their minimum lengths and finds every control output
 known from the first ``clk`` cycle after ``rst_n`` rises.
 
@@ -298,8 +299,17 @@ Views and corners
 ``rob_cluster``, under ``build/handoff``. For each level it writes the GDS, a
 LEF abstract, Liberty timing models at SS, TT and FF, the Verilog netlist and
 a second netlist that also holds the physical cells, SPEF at each corner and
-an SDC for each of the four modes (func, shift, capture, bist) with every value
-resolved, together with a manifest of the files.
+an SDC for each of the four modes (func, shift, capture, bist) at each corner
+(``LEVEL.MODE.CORNER.sdc``) with every value resolved, together with a
+manifest of the files. Each SDC is written from a session that holds its
+corner alone, because the port budgets count from the mean clock arrival at
+the port registers, which differs between corners, and the budgets' reference
+register differs too (in release 1.1's func constraints ``slot_entry[283]_reg``
+at SS, ``u_commit_map.map[0][26]_reg`` at TT and ``ret_exc_seq[9]_reg`` at FF).
+
+Every row of the GDS is filled with the kit's filler cells and taps. The GDS
+has no metal fill: the kit's layer map and the flow's KLayout deck define no
+fill layer and no density rule, so none could be drawn or checked.
 
 ======  =========  ============
 Corner  Voltage    Temperature
@@ -309,7 +319,7 @@ TT      0.70 V     25 C
 FF      0.77 V     0 C
 ======  =========  ============
 
-One set of RC rules serves every corner, and T18's three SPEFs carry the same
+One set of RC rules serves every corner, and T19's three SPEFs carry the same
 wire capacitance (147.2 pF in sign-off). The SDCs derate cells and nets by 5%
 each way in every mode.
 
@@ -327,38 +337,29 @@ The kit's register files, ``fakeregfile_32x46`` (the partitions' banks) and
   and through them the top's timing with the partitions,
 * the register files' power, which counts 1.5 mW a bank and 2 mW a PC macro
   because the flow removes the views' placeholder power tables, and with it
-  every power figure (T18's sign-off gives 100.9 mW at TT on the workload) and
+  every power figure (the release run's sign-off gives 100.1 mW at TT on the workload) and
   every IR drop.
 
 Open items
 ----------
 
-Neither level is signed off. The top's recorded sign-off run on T18 reads
-OPEN with 25 checks passed, and the partition's run on R10 passes 27 checks
-with only setup open (it reads FAIL on a pending row whose check passed).
+Neither level is signed off. In the release run the top reads OPEN with 28
+checks passed and only ``levels`` open, and the partition reads OPEN with 27
+checks passed and only setup open.
 
 ==============  ============================================================  ==========
 Item            Figure                                                        Run
 ==============  ============================================================  ==========
-Partition       Setup at SS -48.0 ps in func, capture and bist, 229 of 6,467  R10
+Partition       Setup at SS -36.3 ps in func, capture and bist, 221 of 6,467  R11
 setup           endpoints, every failing path from ``ret_heads`` into the
                 head slots. TT and FF meet setup, every corner meets hold
-Top setup       Setup at SS -23.2 ps in func, capture and bist, from          T18
-                ``u_dispatch.slot_cluster[3]_reg`` into a partition's
-                dispatch pins, 66 of 6,804 endpoints
-Top hold        -9.7 ps at FF in func, capture and bist, and down to -21.0    T18
-                ps in shift, on input paths (``disp_entry[190]`` to
-                ``slot_entry[190]_reg``)
-Flat timing     Across the hierarchy at SS -87.1 ps on a dispatch input,      T18, R10
-                with the retire loop at -29.0 ps, and hold -29.7 ps at FF
-                on the top's input paths. Seven of the eight mode and
+Flat timing     Across the hierarchy at SS -46.7 ps from                      T19, R11
+                ``u_dispatch.slot_cluster[0]_reg`` into a partition's
+                dispatch lane register, the retire loop at -14.4 ps, and
+                hold -0.1 ps at FF (-0.2 ps in shift) on ``disp_entry[25]``
+                into ``slot_entry[25]_reg``. Seven of the eight mode and
                 corner runs of ``make checks-flat`` fail
-Top slew        17 pins over the 0.32 ns slew limit at SS, worst 0.503 ns     T18
-                at ``place15296/A``
-Port skew       Two port registers (``free_preg[16]_reg``) 58.9 ps from the   T18
-                mean clock arrival, against 58.8 ps allowed
-Levels          The top's sign-off needs the partition's PASS                 T18
-Metal fill      The flow has no fill step, so the GDS carries none            R10, T18
+Levels          The top's sign-off needs the partition's PASS                 T19
 ==============  ============================================================  ==========
 
 ``signoff/pending`` gives the sign-off items with their reasons. The flat

@@ -7,8 +7,8 @@ March C- on all 24 register-file macros at once at the ``clk`` rate and keeps
 one fail bit for each macro. Eight scan chains pass through the top's flops
 and the four partition copies. They are shifted on ``tck`` at 50 MHz and
 captured at speed with two ``clk`` pulses at 850 MHz. The TAP registers and
-the BIST come from the RTL, and the chains from the layout of release 1.0,
-run T18 (the top) and run R10 (the partition). The
+the BIST come from the RTL, and the chains from the layout of release 1.1,
+run T19 (the top) and run R11 (the partition). The
 ports and cycle rules of the design are in :doc:`interface`.
 
 Test pins and modes
@@ -362,9 +362,9 @@ flops take the reset at the first pulse, and each partition registers it at
 the first pulse and clears its entries at the second.
 
 Both SDCs count every port budget from the mean arrival of the clock at the
-registers. T18's sign-off puts that arrival at 479.7 ps (SS), 349.0 ps (TT)
-and 276.8 ps (FF) after the ``tck`` port in shift, and at 412.9, 305.3 and
-245.5 ps after the ``clk`` port in capture.
+registers. The release run's sign-off puts that arrival at 441.5 ps (SS),
+324.1 ps (TT) and 259.8 ps (FF) after the ``tck`` port in shift, and at
+378.0, 282.1 and 229.2 ps after the ``clk`` port in capture.
 
 ==============================================  ==============================================
 Signals                                         Tester timing
@@ -392,13 +392,15 @@ The register files are not on the chains and are clocked in both shift and
 capture, with enables and addresses from logic that the chains load. Treat
 their read data as unknown in your patterns unless your tool models them.
 
-T18's sign-off meets setup in shift at every corner (+826.3 ps at SS) but
-misses hold on the functional input paths (-15.5, -14.5 and -21.0 ps at SS,
-TT and FF), where the input delays count from ``tck``. The capture mode
-misses setup at SS by 23.2 ps, on the same dispatch paths as func, meets
-setup at TT (+158.2 ps) and FF, and misses hold at FF by 9.7 ps on input
-paths. At-speed capture at SS is therefore not yet met, and the tester's
-input timing in shift needs the hold margin that these paths lack.
+The release run's sign-off meets setup and hold in shift at every corner
+(setup +737.9 ps at SS, hold at least +10.9 ps, at FF) and in capture (setup
++0.3 ps at SS, +163.5 ps at TT, hold at least +10.9 ps, at FF). Flat timing
+across the hierarchy, which times the partitions' netlists with the top's,
+misses hold by 0.2 ps at FF in shift and by 0.1 ps in capture on a dispatch
+input path (``disp_entry[25]`` into ``slot_entry[25]_reg``), and setup at SS
+in capture by 46.7 ps on a dispatch lane into a partition and by 14.4 ps on
+the retire loop. At-speed capture at SS is therefore not met across the
+hierarchy, and the tester's input timing in shift has no margin on that path.
 
 What this note does not provide
 -------------------------------
@@ -466,20 +468,19 @@ minutes.
 =========================  ==========  ====================================================
 Check                      Run         Result
 =========================  ==========  ====================================================
-``make scan-check``        T18, R10    8 top chains of 1,866 to 1,868 flops with one
+``make scan-check``        T19, R11    8 top chains of 1,866 to 1,868 flops with one
                                        lockup latch each, partition chains of 1,559 and
                                        1,558, and 91 top flops off the chains, each with
                                        its reason
-``make scan-sim``          T18, R10    Shift passed on all 8 chains, 456 flops captured
+``make scan-sim``          T19, R11    Shift passed on all 8 chains, 456 flops captured
                                        as predicted
-``make checks-bist``       T18, R10    ``0000001`` with good macros, and exactly the seeded
+``make checks-bist``       T19, R11    ``0000001`` with good macros, and exactly the seeded
                                        fail bit in each of the 24 runs with a bad cell
-``make checks-xcheck``     T18, R10    IDCODE ``10b7e001``, no unknown control output
-Shift mode in sign-off     T18         Setup +826.3 ps at SS, hold -21.0 ps at FF on
-                                       input paths
-Capture mode in sign-off   T18         Setup -23.2 ps at SS, met at TT and FF, hold
-                                       -9.7 ps at FF on input paths
+``make checks-xcheck``     T19, R11    IDCODE ``10b7e001``, no unknown control output
+Shift mode in sign-off     T19         Setup +737.9 ps at SS, hold +10.9 ps at FF
+Capture mode in sign-off   T19         Setup +0.3 ps at SS, met at TT and FF, hold
+                                       +10.9 ps at FF
 =========================  ==========  ====================================================
 
-These results were read on release 1.0's netlists. No ``make signoff`` from a
-clean checkout has repeated them on that release.
+These results were read in the release run, one ``make signoff`` from a
+clean checkout at commit e83fa3e, on release 1.1's netlists.

@@ -562,6 +562,32 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 0
      - 15 after routing, 3,281 in the ECO
      -
+   * - T19 ECO
+     - rob_top
+     - ECO stage again from T19's routing stage, with each route in a session
+       of its own (commit 09641dd's first form), 22:38 to 22:57 UTC: route
+       attempts stopped on DRT-1231 twice, the third counted 3,285 markers a
+       third into its first pass and was stopped; a two-pass probe left
+       1,755, 89% in the north pin strip (R18)
+     - -9.6 estimated
+     -
+     - +8.8 (FF, estimated)
+     -
+     - 1,755 after two passes
+     -
+   * - T19 release
+     - rob_top
+     - ``make signoff THREADS=8 TOP_THREADS=8 SIGNOFF_ARGS=--record`` from a
+       clean checkout at 2096ba0 (23:39 to 01:52 on 2026-12-26): ECO round 1
+       threshold swaps only, round 2 and 3 routed; partition R11 unchanged;
+       both levels OPEN (the top FAIL only on three stale pending rows);
+       again at e83fa3e with those rows removed (R18)
+     - +0.3 (-100.8 routed, -10.9 after round 1, -0.1 after round 2)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 15 after routing, 0 after ECO rounds 2 and 3
+     - 4,682
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -581,7 +607,10 @@ timing ECO stage in T14 and T15, the capture-mode reset exception),
 partition runs R6 to R9, top trials E10 and E11, top T17, the gate-level
 model, the ECO stage on extracted parasitics and the flush cap),
 ``r16_closure_second.rst`` (T17 read flat, partition R10, probe E12, top T18),
-``r17_release.rst`` (probes on T18, partition R11, top T19 and release 1.0), ``history.rst`` (the README's account
+``r17_release.rst`` (probes on T18, partition R11, top T19 and release 1.0),
+``r18_eco_swap.rst`` (the top's ECO in phases, the threshold-swap round, T19's
+markers at the M6 bands, hand-off SDCs for each corner, and the release run
+of release 1.1), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
