@@ -199,6 +199,16 @@ merger into ``u_cluster2/head_entry[83]_reg``. So the loop itself misses by
 ``ret_heads`` is not a budget artifact that a re-derived input delay would
 close.
 
+The worst flat setup path (-46.7 ps at SS, func) runs from the top's
+``u_dispatch.slot_cluster[0]_reg`` through the lane router into
+``u_cluster2/u_dispatch.lane_entry_q[1][15]_reg``. Its last top stage is a
+NAND2x1 (``_33873_``) on the wire to the partition pin, with 230.2 ps of slew
+at the pin; the partition's input buffer then takes 84.2 ps. Each level's
+sign-off meets its own side of this path (the top +0.3 ps against the
+partition's input budget), so the difference lies in the input slew that the
+partition's constraints assume for its dispatch pins against the slew that
+the top delivers. Neither side was changed in this round.
+
 Figures of the run, both levels (``report.json``):
 
 =====================================  ==================  ==================
