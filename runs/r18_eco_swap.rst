@@ -209,6 +209,22 @@ partition's input budget), so the difference lies in the input slew that the
 partition's constraints assume for its dispatch pins against the slew that
 the top delivers. Neither side was changed in this round.
 
+The loop's top part, from the ``head_*`` pin of ``u_cluster0`` to the
+``ret_heads`` pin of ``u_cluster2``, takes 749 ps at SS, over its 620 ps
+window. It holds an INVx1 (``_51687_``, 135.3 ps with 112.4 ps of slew), a
+BUFx2 (``place11878``, 84.3 ps) and an AND4x1 (``_52614_``, 88.4 ps with
+132.6 ps of slew). The top's sign-off times that path against the
+partition's Liberty setup on ``ret_heads`` and reads +0.3 ps at worst, so
+the ECO stage, which stops at met setup, had no reason to size these cells.
+A probe session on the release's ECO database and SPEF ran ``repair_timing
+-setup -setup_margin 60 -sequence vt_swap,sizeup -skip_pin_swap``: 1,668
+cells resized, and every top path reached +59.9 ps on the routed parasitics,
+as an estimate with no route. Arrivals at ``ret_heads`` earlier by that much
+would let the budget rule (plan, Partition port budgets) give the partition
+about 60 ps more than the 905 ps budget does, against its -36.3 ps. This was
+not built: the budget is in the partition's build constraints, so it needs a
+new partition and top.
+
 Figures of the run, both levels (``report.json``):
 
 =====================================  ==================  ==================
