@@ -30,8 +30,19 @@ set_load 8 [all_outputs]
 # Budgets count from the mean clock arrival at the registers
 # The tester drives every port against tck in shift, with the functional budgets.
 source /opt/signoff/sdc.tcl
-set port_clock [at_mean_arrival tck]
-set tap_clock [at_mean_arrival tck]
+# Flat timing (scripts/flat_timing.tcl) gives ::top_port_reference, the register that the top's
+# own sign-off took for each clock: over the flat design the mean would count the partitions'
+# registers too, and move every port budget by the difference.
+if {[info exists ::top_port_reference]} {
+  foreach clock_name {tck tck} {
+    if {![dict exists $::top_port_reference $clock_name]} { error "no reference register given for $clock_name" }
+  }
+  set port_clock [list -clock tck -reference_pin [get_pins [dict get $::top_port_reference tck]]]
+  set tap_clock [list -clock tck -reference_pin [get_pins [dict get $::top_port_reference tck]]]
+} else {
+  set port_clock [at_mean_arrival tck]
+  set tap_clock [at_mean_arrival tck]
+}
 
 # Rename: dispatch and committed map
 set rename_in [get_ports -filter "direction == input" {disp_* cmap_*}]

@@ -213,6 +213,22 @@ the ones to shorten. When the top's arrival moves for good,
 the budget follows it in the four partition SDCs and in
 ``signoff/rob_cluster.toml``.
 
+It moved with the repair of the paths into the partition pins (below). On
+T19's routing-stage database, the ECO stage's first round (threshold swaps
+alone) and the repair of its second round brought the latest arrivals at the
+four ``ret_heads`` bits, over the four copies, to 805.1, 791.0, 815.9 and
+799.6 ps, from 908.4 ps at worst before (flat timing at SS, func; the second
+round's figures are from its repaired database with the first round's
+extraction, not from a new extraction). Each bit now takes its own budget,
+its arrival plus 55 ps rounded up to 5 ps: 865, 850, 875 and 855 ps. The
+partition's sign-off of R11 at 905 ps missed by 22.5, 36.3, 26.8 and 20.2 ps
+on the four bits, so the new budgets give its netlist 17.5, 18.7, 3.2 and
+29.8 ps. The dispatch pins' arrival moved from 1,035.5 to 952.3 ps at worst,
+still over their 905 ps. Their budget stays at the window figure, because the
+partition registers them at its pins behind hold delay cells: at 1,005 ps its
+R11 netlist would miss by 30 ps, while flat timing, which times the real
+arrival through the real input buffer, read the dispatch lanes met.
+
 Every other partition output also leaves from a flop (interface: heads, flush
 done and count, BIST result), so all outputs take the same 940 ps. The inputs
 that come from top registers take the top's launch window (190 ps, as for the
@@ -233,7 +249,9 @@ Ports                        Derivation                                         
 head_*, flush_done,          1,176 - 35 - 1.05 x 190                              940 ps
 flush_freed, bist_done,      (output from a flop)
 bist_fail, scan_out
-ret_heads                    847.7 measured in P10 + 55 = 902.7                   905 ps
+ret_heads[0], [1], [2], [3]  805.1, 791.0, 815.9, 799.6 measured on T19 after     865, 850,
+                             the partition-pin repair, + 55, rounded up           875, 855
+                                                                                  ps
 disp_*                       1.05 x (190 + 620) + 55 (through the router)         905 ps
 flush_valid, flush_seq,      1.05 x (190 + 215 um x 0.7) + 55 = 412,              430 ps
 bist_start, scan_en,         first placement 373 + 55 = 428
@@ -312,6 +330,36 @@ A first partition run with one load for each port name (48 fF on every
 ``head_entry`` bit, 9,664 fF in all, run R6) raised the partition's switching
 power by 0.55 mW and its static drop to 0.61% at the head drivers in the
 south M6 band, against the partition's 0.4%.
+
+Margin into the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing measures each input budget's arrival in the same terms as the
+partition's SDC: the latest arrival at the loads behind the pin, less the mean
+late clock arrival at that copy's registers (``scripts/flat_timing.tcl``,
+section "Arrival at the partition input pins"). Set to that arrival, the
+partition's own check on a ``ret_heads`` path repeats the flat check on the
+same path except for two terms. Flat timing gives back the clock
+reconvergence of the tree that the copies share (21.1 ps on T19's worst loop
+path), which the partition alone cannot see; and the partition's check then
+has the budget's 55 ps on top. So the partition meets its ``ret_heads``
+budget only when the flat loop has about 21 + 55 = 76 ps of slack, and the
+top's own timing reads the loop better than flat timing does (T19: +0.3 ps
+at the top, -14.4 ps flat, record R18), because the partition's view takes
+its setup figures at a sharp edge.
+
+The top therefore repairs the paths into the ``ret_heads`` and ``disp_``
+pins of every copy to a setup margin of 100 ps (76 ps, the 15 ps by which the
+view reads better, and rounding), in its own timing. Only the cells on those
+paths under the margin are open to that repair; every other cell is held
+while it runs (``repair_partition_inputs`` in ``flow/top/corners.tcl``).
+The routing stage runs it on the global routes with sizing and threshold
+swaps, the ECO stage's first round by threshold swaps alone and its routed
+rounds by sizing. The ECO stage's rounds stop when SS setup is met and these
+paths have their margin. The dispatch pins take the same margin: T19's flat
+timing read a dispatch lane 47.0 ps worse than the top did, where a NAND2x1
+drove 230 ps of slew into the pin and the partition's input buffer, sized
+for the BUFx2 of its constraints, took 84 ps.
 
 Threshold voltage
 -----------------

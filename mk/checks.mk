@@ -12,6 +12,8 @@ CHECKS_TOP_PARASITICS ?= $(BUILD)/signoff/rob_top/parasitics
 CHECKS_CLUSTER_PARASITICS ?= $(BUILD)/signoff/rob_cluster/parasitics
 CHECKS_PARASITICS_KIND ?= extracted
 CHECKS_CLOCKS ?= propagated
+# The top's port budgets count from the registers that its sign-off took (scripts/flat_timing.tcl)
+CHECKS_TOP_EFFECTIVE ?= $(BUILD)/signoff/rob_top/timing/MODE/CORNER/effective.sdc
 else
 CHECKS_TOP_NETLIST ?= $(CHECKS_DIR)/layout/rob_top.$(CHECKS_FROM).v
 CHECKS_CLUSTER_NETLIST ?= $(CHECKS_DIR)/layout/rob_cluster.$(CHECKS_FROM).v
@@ -19,6 +21,7 @@ CHECKS_TOP_PARASITICS ?= $(CHECKS_DIR)/layout/rob_top.$(CHECKS_FROM)
 CHECKS_CLUSTER_PARASITICS ?= $(CHECKS_DIR)/layout/rob_cluster.$(CHECKS_FROM)
 CHECKS_PARASITICS_KIND ?= estimated
 CHECKS_CLOCKS ?= ideal
+CHECKS_TOP_EFFECTIVE ?=
 endif
 CHECKS_TOP_ODB ?= $(BUILD)/rob_top/$(CHECKS_FROM).odb
 CHECKS_CLUSTER_ODB ?= $(BUILD)/rob_cluster/$(CHECKS_FROM).odb
@@ -55,6 +58,7 @@ $(addprefix checks-flat-,$(CHECKS_FLAT_RUNS)):
 	  TOP_NETLIST=$(CHECKS_TOP_NETLIST) CLUSTER_NETLIST=$(CHECKS_CLUSTER_NETLIST) \
 	  TOP_SPEF=$(CHECKS_TOP_PARASITICS)/$$corner.spef CLUSTER_SPEF=$(CHECKS_CLUSTER_PARASITICS)/$$corner.spef \
 	  PARASITICS=$(CHECKS_PARASITICS_KIND) CLOCKS=$(CHECKS_CLOCKS) REPORT=$(CHECKS_FLAT_DIR)/$$mode-$$corner.txt \
+	  TOP_EFFECTIVE_SDC=$$(echo "$(CHECKS_TOP_EFFECTIVE)" | sed "s|MODE|$$mode|; s|CORNER|$$corner|") \
 	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_FLAT_DIR)/$$mode-$$corner.log 2>&1; \
 	echo $$? > $(CHECKS_FLAT_DIR)/$$mode-$$corner.rc; \
 	grep -E '^flat: (setup|hold|PASS|FAIL)' $(CHECKS_FLAT_DIR)/$$mode-$$corner.log | sed "s/^flat:/checks-flat: $$mode $$corner/"; \

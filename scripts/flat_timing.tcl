@@ -63,6 +63,34 @@ puts "flat: linked [llength $leaves] leaf cells, partitions [join $partitions {,
 # A database without a clock tree is timed with ideal clocks, because a propagated clock
 # would then run unbuffered into thousands of flops.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
+# Reference registers of the top's port budgets
+# The top's SDC counts its port budgets from the register at the mean clock arrival. Over the flat
+# design that mean would take the partitions' registers in too: in the release run at commit
+# e83fa3e flat timing took u_cluster0/u_status.seq_q[0][14]_reg, 11 ps earlier at FF than the
+# top's own ret_exc_seq[9]_reg, and read hold at disp_entry[25] as -0.1 ps against the top's
+# +10.9 ps. So the registers that the top's sign-off took, as its effective SDC for this mode and
+# corner gives them, are taken here, one for each clock.
+set reference_note "the mean register of the flat design (no top sign-off SDC given)"
+if {[info exists ::env(TOP_EFFECTIVE_SDC)] && $::env(TOP_EFFECTIVE_SDC) ne ""} {
+  set handle [open [need_file $::env(TOP_EFFECTIVE_SDC)]]
+  set text [read $handle]
+  close $handle
+  set references {}
+  foreach {- clock_name pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict lappend references $clock_name $pin
+  }
+  if {![dict size $references]} { error "flat: no reference pin in $::env(TOP_EFFECTIVE_SDC)" }
+  set ::top_port_reference {}
+  dict for {clock_name pins} $references {
+    set pins [lsort -unique $pins]
+    if {[llength $pins] != 1} { error "flat: $::env(TOP_EFFECTIVE_SDC) gives [llength $pins] reference pins for $clock_name" }
+    dict set ::top_port_reference $clock_name [lindex $pins 0]
+  }
+  set reference_note [join [lmap {clock_name pin} $::top_port_reference { format "%s %s" $clock_name $pin }] ", "]
+  append reference_note " (from $::env(TOP_EFFECTIVE_SDC))"
+}
+puts "flat: port budgets count from $reference_note"
 puts "flat: reading [need_file $::env(SDC)]"
 read_sdc $::env(SDC)
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
@@ -91,6 +119,7 @@ proc say {line} {
 say "Flat timing, mode $mode, corner $corner, $clocks clocks"
 if {$clocks eq "ideal"} { say "Clocks: ideal, because the databases have no clock tree yet. Skew between copies is not seen." }
 say "Top: $::env(TOP_NETLIST)"
+say "Top port budgets count from $reference_note"
 say "Partition: $::env(CLUSTER_NETLIST), four copies"
 switch $parasitics {
   none { say "Parasitics: none. Wires count as zero load, so these figures are optimistic." }
@@ -154,6 +183,81 @@ foreach partition $partitions {
 set loop_pins [get_pins -quiet u_cluster*/ret_*]
 say "Retire-count pins found: [lsort -unique [lmap pin $loop_pins { regsub {\[\d+\]$} [get_name $pin] {} }]]"
 
+# Arrival at the partition's input pins, counted as its port budgets count
+# A partition's SDC gives each input delay from the mean clock arrival at its own registers, so
+# the arrival here is the latest (setup) or earliest (hold) data arrival at the pin's loads less
+# that copy's mean clock arrival, both on the same side. The partition budgets follow these
+# figures (doc/plan.rst, Partition port budgets).
+proc pin_arrival {pin side {edges {rise fall}}} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst ""
+  foreach rf $edges {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+    if {$path eq "NULL" || $path eq ""} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$time > 1e12 || $time < -1e12} continue
+    if {$worst eq "" || ($side eq "max" && $time > $worst) || ($side eq "min" && $time < $worst)} { set worst $time }
+  }
+  return $worst
+}
+proc load_pins_inside {hier_pin} {
+  set net [get_nets -quiet -of_objects $hier_pin]
+  if {![llength $net]} { return {} }
+  set prefix "[get_full_name [$hier_pin instance]]/"
+  set loads {}
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    if {[string first $prefix [get_full_name $pin]] != 0} continue
+    lappend loads $pin
+  }
+  $iterator finish
+  return $loads
+}
+say ""
+say "Arrival at the partition input pins ($side), from each copy's mean clock arrival at its registers"
+set row_format_arrival "%-12s %-12s %10s %10s  %s"
+say [format $row_format_arrival partition pins clock_ps arrival_ps pin]
+foreach partition $partitions {
+  set clock_sum 0.0
+  set clock_count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string first "$partition/" [get_full_name $pin]] != 0} continue
+    # The rising edge alone: the falling edge arrives half a period later
+    set time [pin_arrival $pin $side rise]
+    if {$time eq ""} continue
+    set clock_sum [expr {$clock_sum + $time}]
+    incr clock_count
+  }
+  if {!$clock_count} { lappend missing "$partition (no register clock arrival)"; continue }
+  set mean_clock [expr {$clock_sum / $clock_count}]
+  # Each retire-count bit on its own, since each has a budget of its own
+  foreach pattern {ret_heads[0] ret_heads[1] ret_heads[2] ret_heads[3] disp_*} {
+    set worst_pin ""
+    set worst_time ""
+    # A bit is found by its whole name: with escaped brackets, get_pins matched no pin here
+    set matched {}
+    foreach hier_pin [get_pins -quiet $partition/[regsub {\[.*$} $pattern *]] {
+      if {[string first "\[" $pattern] >= 0 && [get_name $hier_pin] ne $pattern} continue
+      lappend matched $hier_pin
+    }
+    foreach hier_pin $matched {
+      foreach load [load_pins_inside $hier_pin] {
+        set time [pin_arrival $load $side]
+        if {$time eq ""} continue
+        if {$worst_time eq "" || ($side eq "max" && $time > $worst_time) || ($side eq "min" && $time < $worst_time)} {
+          set worst_time $time
+          set worst_pin [get_full_name $hier_pin]
+        }
+      }
+    }
+    if {$worst_time eq ""} { lappend missing "$partition/$pattern (no arrival)"; continue }
+    say [format $row_format_arrival $partition $pattern [format %.1f $mean_clock] \
+      [format %.1f [expr {$worst_time - $mean_clock}]] $worst_pin]
+  }
+}
+
 # Show the worst loop path in full
 if {[llength $worst]} {
   say ""
@@ -167,7 +271,7 @@ if {[llength $worst]} {
 
 # Verdict
 if {[llength $missing]} {
-  say "FAIL: no timed loop path at [join $missing {, }]"
+  say "FAIL: no timed loop path or pin arrival at [join $missing {, }]"
   set verdict FAIL
 } elseif {$wns < 0 || ([llength $worst] && [lindex $worst 0] < 0)} {
   say [format "FAIL: %s WNS %.1f ps, retire loop %.1f ps" $check $wns [lindex $worst 0]]

@@ -59,9 +59,11 @@ load_ff = 8.0
 name = ["head_*", "flush_done", "flush_freed*", "bist_done", "bist_fail*", "scan_out*"]
 output_ns = [0.0, 0.940]
 
+# Each retire-count bit has a budget of its own in the SDC (865, 850, 875 and 855 ps); this is the
+# lowest of them
 [[timing.port]]
 name = ["ret_heads*"]
-input_ns = [0.050, 0.905]
+input_ns = [0.050, 0.850]
 
 [[timing.port]]
 name = ["disp_*"]

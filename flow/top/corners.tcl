@@ -122,3 +122,75 @@ proc slvt_share {} {
   }
   return [expr {100.0 * $slvt / max(1, $cells)}]
 }
+
+# Paths into the partitions' retire-count and dispatch pins, repaired to a setup margin
+# The top times each partition through its Liberty view, whose setup figures are taken at a sharp
+# edge from a BUFx2 (design review L6), and which cannot give back the clock reconvergence that
+# a loop path gets in flat timing. In run T19 flat timing read the retire loop 14.7 ps worse than
+# the top's own timing (-14.4 against +0.3 ps) and a dispatch lane 47.0 ps worse, where a NAND2x1
+# drove 230 ps of slew into a partition pin (record R18). The partition's ret_heads budget is the
+# arrival that flat timing measures plus 55 ps of unshared skew and derate (doc/plan.rst,
+# Partition port budgets), so the top delivers these pins a margin above met setup. The
+# margin's derivation is in the plan. Only the cells on paths into these pins under the margin are
+# open to the repair; every other cell is held with dont_touch while it runs, so that no path
+# elsewhere is sized for a margin that it does not need.
+set partition_input_margin 100
+proc partition_input_pins {} {
+  set pins [get_pins -quiet {u_cluster*/ret_heads* u_cluster*/disp_*}]
+  if {[llength $pins] < 64} { error "partition inputs: found [llength $pins] ret_heads and disp_ pins" }
+  return $pins
+}
+proc partition_input_slack {} {
+  set ends [find_timing_paths -to [partition_input_pins] -path_delay max -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} { error "partition inputs: no timed path into the partition pins" }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+proc repair_partition_inputs {label margin sequence} {
+  set before [partition_input_slack]
+  set cone {}
+  set paths 0
+  foreach path_end [find_timing_paths -to [partition_input_pins] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 100 -unique_paths_to_endpoint -slack_max $margin] {
+    incr paths
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || $db_inst eq ""} continue
+      if {[[$db_inst getMaster] getType] ne "CORE"} continue
+      dict set cone [$db_inst getName] 1
+    }
+  }
+  puts [format "%s: %d paths into the partition pins under %s ps, %d cells on them, worst %.1f ps" \
+    $label $paths $margin [dict size $cone] $before]
+  if {![dict size $cone]} { return [list $before $before 0 0] }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[dict exists $cone [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  set masters {}
+  foreach name [dict keys $cone] {
+    dict set masters $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  }
+  # The scan flops may take a stronger scan flop here: the kit's bar on SDF* keeps the repairs from
+  # turning plain logic into scan flops, and sizing keeps a flop's function and pins. In T19 the
+  # merger's target registers (SDFHx1) drove their fanout at 108 ps of slew on these paths.
+  set scan_flops [get_lib_cells */SDFH*]
+  unset_dont_use $scan_flops
+  repair_timing -setup -setup_margin $margin -sequence $sequence -skip_pin_swap -repair_tns 100 -max_utilization 80
+  set_dont_use $scan_flops
+  foreach inst $held { $inst setDoNotTouch 0 }
+  set changed 0
+  dict for {name master} $masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "$label: repair_partition_inputs removed $name" }
+    if {[[$inst getMaster] getName] ne $master} { incr changed }
+  }
+  set after [partition_input_slack]
+  puts [format "%s: paths into the partition pins %.1f to %.1f ps, %d cells changed, %d held" \
+    $label $before $after $changed [llength $held]]
+  return [list $before $after [dict size $cone] $changed]
+}

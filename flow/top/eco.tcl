@@ -228,6 +228,7 @@ proc record_start {} {
   step_done "read_spef"
   set ::start [corner_report "start"]
   set ::start_hold_ff [lindex [dict get $::start FF] 2]
+  set ::inputs_start [partition_input_slack]
   set ::before_cells {}
   foreach inst [$::block getInsts] {
     lassign [$inst getLocation] x y
@@ -256,9 +257,12 @@ if {$phase eq "swap"} {
   rename design_is_routed design_is_routed_kept
   proc design_is_routed {args} { return 0 }
   repair_timing -setup -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_utilization 80
+  step_done "repair_timing threshold swaps"
+  # The paths into the partitions' retire-count and dispatch pins, to their margin (corners.tcl)
+  repair_partition_inputs "eco" $partition_input_margin vt_swap
   rename design_is_routed {}
   rename design_is_routed_kept design_is_routed
-  step_done "repair_timing threshold swaps"
+  step_done "repair_timing threshold swaps into the partition pins"
 
   # The repair resizes some cells even so (in T19, input16998 from BUFx4f_ASAP7_75t_L to
   # BUFx6f_ASAP7_75t_SL). Such a cell goes back to its own size in the flavour that the repair
@@ -279,6 +283,7 @@ if {$phase eq "swap"} {
   }
   puts "eco: $kept_size resized cells kept at their size"
   set repaired [corner_report "estimate"]
+  set inputs_estimate [partition_input_slack]
   set slew_after [slew_pins]
 
   # Check that only flavours changed
@@ -323,7 +328,7 @@ if {$phase eq "swap"} {
   set unwired 0
   set slew_resized 0
   set dirty_count 0
-  save_state {route_markers start start_hold_ff repaired before_cells added removed resized swapped moved share
+  save_state {route_markers start start_hold_ff repaired inputs_start inputs_estimate before_cells added removed resized swapped moved share
               unwired slew_before slew_after slew_resized dirty_count markers}
   puts "eco: wrote $routed_file, $markers router markers as in $in_drc"
   step_done "write"
@@ -362,6 +367,8 @@ proc design_is_routed {args} { return 0 }
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
   -max_utilization 80
 step_done "repair_timing sizing"
+repair_partition_inputs "eco" $partition_input_margin vt_swap,sizeup
+step_done "repair_timing sizing into the partition pins"
 corner_report "after sizing"
 
 # Slew repair by driver sizing
@@ -453,6 +460,7 @@ if {$hold_now < $hold_target} {
   step_done "repair_timing hold"
 }
 set repaired [corner_report "estimate"]
+set inputs_estimate [partition_input_slack]
 rename design_is_routed {}
 rename design_is_routed_kept design_is_routed
 
@@ -565,7 +573,7 @@ global_route -end_incremental -allow_congestion
 step_done "global_route -end_incremental"
 
 write_db $groute_file
-save_state {route_markers start start_hold_ff repaired before_cells added removed resized swapped moved share
+save_state {route_markers start start_hold_ff repaired inputs_start inputs_estimate before_cells added removed resized swapped moved share
             unwired slew_before slew_after slew_resized}
 set handle [open $state_file a]
 puts $handle [list set ::dirty_count [dict size $dirty_nets]]
@@ -664,6 +672,8 @@ write_spef $spef_file
 foreach corner $top_corners { read_spef -corner $corner $spef_file }
 step_done "extraction"
 set final [corner_report "extracted"]
+set inputs_extracted [partition_input_slack]
+puts [format "eco: paths into the partition pins %.1f ps estimated, %.1f ps extracted, margin %s ps" $inputs_estimate $inputs_extracted $partition_input_margin]
 set slew_extracted [slew_pins]
 puts "eco: slew pins over the limit at SS after extraction: [dict size $slew_extracted]"
 
@@ -712,6 +722,10 @@ set handle [open ${prefix}_figures.txt w]
 puts $handle [format "estimate_setup_wns_ss %.1f" [lindex [dict get $repaired SS] 0]]
 puts $handle [format "extracted_setup_wns_ss %.1f" [lindex [dict get $final SS] 0]]
 puts $handle [format "extracted_setup_tns_ss %.1f" [lindex [dict get $final SS] 1]]
+puts $handle [format "start_inputs_ss %.1f" $inputs_start]
+puts $handle [format "estimate_inputs_ss %.1f" $inputs_estimate]
+puts $handle [format "extracted_inputs_ss %.1f" $inputs_extracted]
+puts $handle "inputs_margin $partition_input_margin"
 puts $handle "markers $markers"
 puts $handle "route_markers $route_markers"
 close $handle

@@ -72,14 +72,15 @@ drc=$out/route_drc.rpt
 kept=0
 kept_wns=""
 summary=$out/eco_rounds.txt
-echo "round  start_ss  estimate_ss  extracted_ss  extracted_tns_ss  markers  kept" > "$summary"
+kept_goal=""
+echo "round  start_ss  estimate_ss  extracted_ss  extracted_tns_ss  inputs_ss  markers  kept" > "$summary"
 for (( round = 1; round <= rounds; round++ )); do
   echo "eco: round $round of $rounds from $odb"
   rm -f "$out/eco_round${round}.odb" "$out/eco_round${round}_figures.txt" "$out/eco_round${round}_figures_route.txt"
   if ! run_round "$round" "$odb" "$spef" "$drc" "$@"; then
     if (( round == 1 )); then echo "eco: round 1 FAILED" >&2; exit 1; fi
     echo "eco: round $round FAILED, keeping round $kept (0 is the routing stage's database)"
-    printf '%-6s %-9s %-12s %-13s %-17s %-8s %s\n' "$round" - - - - - "no, the round failed" >> "$summary"
+    printf '%-6s %-9s %-12s %-13s %-17s %-10s %-8s %s\n' "$round" - - - - - - "no, the round failed" >> "$summary"
     break
   fi
   figures=$out/eco_round${round}_figures.txt
@@ -89,9 +90,18 @@ for (( round = 1; round <= rounds; round++ )); do
   markers=$(figure "$figures" markers)
   route_markers=$(figure "$figures" route_markers)
   start=${kept_wns:-$(awk '$1 == "setup" && $2 == "WNS" && $4 == "SS" { print $5; exit }' "$out/eco_round${round}_report.txt")}
+  inputs=$(figure "$figures" extracted_inputs_ss)
+  inputs_start=$(figure "$figures" start_inputs_ss)
+  margin=$(figure "$figures" inputs_margin)
+
+  # The round's goal: setup met at SS and the paths into the partition pins at their margin
+  # The goal figure is the lower of the SS setup slack and the partition pins' slack less the
+  # margin, so a round that only gains at the partition pins is kept too.
+  goal=$(awk -v w="$extracted" -v i="$inputs" -v m="$margin" 'BEGIN { g = i - m; printf "%.1f", w < g ? w : g }')
+  start_goal=${kept_goal:-$(awk -v w="$start" -v i="$inputs_start" -v m="$margin" 'BEGIN { g = i - m; printf "%.1f", w < g ? w : g }')}
 
   # Keep a round that gains, and stop on a small gain, a met target or a wrong estimate
-  gain=$(awk -v a="$extracted" -v b="$start" 'BEGIN { printf "%.1f", a - b }')
+  gain=$(awk -v a="$goal" -v b="$start_goal" 'BEGIN { printf "%.1f", a - b }')
   error=$(awk -v a="$estimate" -v b="$extracted" 'BEGIN { d = a - b; printf "%.1f", d < 0 ? -d : d }')
   # A round that leaves more router markers than the routing stage is not kept, whatever it gains
   if (( markers > route_markers )); then
@@ -99,6 +109,7 @@ for (( round = 1; round <= rounds; round++ )); do
   elif awk -v g="$gain" 'BEGIN { exit !(g > 0) }'; then
     kept=$round
     kept_wns=$extracted
+    kept_goal=$goal
     odb=$out/eco_round${round}.odb
     spef=$out/eco_round${round}.spef
     drc=$out/eco_round${round}_drc.rpt
@@ -106,10 +117,10 @@ for (( round = 1; round <= rounds; round++ )); do
   else
     verdict="no, it lost ${gain#-} ps"
   fi
-  printf '%-6s %-9s %-12s %-13s %-17s %-8s %s\n' "$round" "$start" "$estimate" "$extracted" "$tns" "$markers" "$verdict" >> "$summary"
-  echo "eco: round $round estimated $estimate ps and extracted $extracted ps at SS (gain $gain ps, estimate off by $error ps)"
+  printf '%-6s %-9s %-12s %-13s %-17s %-10s %-8s %s\n' "$round" "$start" "$estimate" "$extracted" "$tns" "$inputs" "$markers" "$verdict" >> "$summary"
+  echo "eco: round $round estimated $estimate ps and extracted $extracted ps at SS, $inputs ps into the partition pins against a margin of $margin ps (goal gain $gain ps, estimate off by $error ps)"
   if (( markers > route_markers )); then echo "eco: round $round left $markers router markers, stopping"; break; fi
-  if awk -v w="$extracted" 'BEGIN { exit !(w >= 0) }'; then echo "eco: setup met at SS"; break; fi
+  if awk -v g="$goal" 'BEGIN { exit !(g >= 0) }'; then echo "eco: setup met at SS and the partition pins' margin met"; break; fi
   if awk -v e="$error" 'BEGIN { exit !(e > 15) }'; then echo "eco: the estimate is $error ps off the extraction, stopping"; break; fi
   if awk -v g="$gain" 'BEGIN { exit !(g < 5) }'; then echo "eco: the round gained under 5 ps, stopping"; break; fi
 done

@@ -61,6 +61,12 @@ set_case_analysis 0 [get_ports scan_en]
 puts "route: repairing setup at global route"
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_utilization 80
 repair_timing -setup -repair_tns 100 -max_utilization 80
+# The paths into the partitions' retire-count and dispatch pins get their margin (corners.tcl), with
+# SLVT open to them; the share is reported here and checked in the ECO stage and at sign-off.
+unset_dont_use $slvt_cells
+repair_partition_inputs "route" $partition_input_margin vt_swap,sizeup
+set_dont_use $slvt_cells
+puts [format "route: SLVT share %.1f%%" [slvt_share]]
 puts "route: repairing hold at global route"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 80
 global_route -start_incremental
