@@ -255,11 +255,11 @@ set_output_delay {*}$port_clock -max 940 [get_ports head_*]
 set_output_delay {*}$port_clock -min 0 [get_ports head_*]
 # Each retire-count bit takes the latest arrival that flat timing measured at it over the four
 # copies, plus the 55 ps of unshared skew and derate, rounded up to 5 ps (doc/plan.rst, Partition
-# port budgets): 805.1, 791.0, 815.9 and 799.6 ps on T19 after the partition-pin repair.
+# port budgets): 806.5, 793.8, 819.0 and 802.5 ps on T19 after the partition-pin repair.
 set_input_delay {*}$port_clock -max 865 [get_ports {ret_heads[0]}]
 set_input_delay {*}$port_clock -max 850 [get_ports {ret_heads[1]}]
 set_input_delay {*}$port_clock -max 875 [get_ports {ret_heads[2]}]
-set_input_delay {*}$port_clock -max 855 [get_ports {ret_heads[3]}]
+set_input_delay {*}$port_clock -max 860 [get_ports {ret_heads[3]}]
 set_input_delay {*}$port_clock -min 50 [get_ports ret_heads*]
 
 # Dispatch lanes, through the top's router

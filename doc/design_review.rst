@@ -490,3 +490,40 @@ T17's ECO round.
        bands, or the bands off the pin edges, would remove it; neither is
        done.
      - The routing stage's and the ECO rounds' marker reports (R18).
+   * - L16
+     - Flat timing read hold at FF as -0.1 ps (func) and -0.2 ps (shift) on
+       the top's input ``disp_entry[25]`` into ``slot_entry[25]_reg``,
+       where the top's own sign-off read +10.9 ps. The top's SDC counts
+       its port budgets from the register at the mean clock arrival, and
+       over the flat design that mean takes in the partitions' registers:
+       flat timing took ``u_cluster0/u_status.seq_q[0][14]_reg``, 11 ps
+       earlier at FF than the top's own ``ret_exc_seq[9]_reg``.
+     - Low
+     - The flat timing script takes the reference registers that the
+       top's sign-off chose, from its effective SDC for the same mode and
+       corner, and the top's SDCs use them when given. On the release
+       run's netlists flat hold reads +5.3 ps at FF in func and shift. The
+       script stops when that SDC gives no reference, or more than one for
+       a clock (seen on an empty file).
+     - Flat timing in all eight sessions (R19).
+   * - L17
+     - The top's own timing read the retire loop at +0.3 ps and flat
+       timing at -14.4 ps, and a dispatch lane at +0.3 against -46.7 ps
+       (T19): the partition's view takes its setup at a sharp edge and
+       gives back no clock reconvergence. So the top's ECO stopped at met
+       setup with the loop's top part at 749 ps against its 620 ps window,
+       an INVx1 of 135 ps and an AND4x1 of 88 ps in it, and the
+       partition's ``ret_heads`` budget, the flat arrival plus 55 ps, could
+       not close.
+     - High
+     - The top repairs the paths into the ``ret_heads`` and ``disp_`` pins
+       to a 100 ps setup margin in its own timing, with every other cell
+       held (plan, Margin into the partition pins), at global route and
+       in the ECO rounds, and each ``ret_heads`` bit takes its measured
+       arrival plus 55 ps as its budget. On T19 the worst path into those
+       pins went from -47.6 to +99.1 ps (estimate) with 486 cells changed,
+       flat timing read the loop through the partitions' ``ret_heads``
+       pins at +83.3 ps or more, and the arrivals fell from 908.4 ps to
+       815.9 ps at worst.
+     - Flat timing, the partition's sign-off at its new budgets, and the
+       ECO stage's round table (R19).

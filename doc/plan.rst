@@ -215,19 +215,20 @@ the budget follows it in the four partition SDCs and in
 
 It moved with the repair of the paths into the partition pins (below). On
 T19's routing-stage database, the ECO stage's first round (threshold swaps
-alone) and the repair of its second round brought the latest arrivals at the
-four ``ret_heads`` bits, over the four copies, to 805.1, 791.0, 815.9 and
-799.6 ps, from 908.4 ps at worst before (flat timing at SS, func; the second
-round's figures are from its repaired database with the first round's
-extraction, not from a new extraction). Each bit now takes its own budget,
-its arrival plus 55 ps rounded up to 5 ps: 865, 850, 875 and 855 ps. The
-partition's sign-off of R11 at 905 ps missed by 22.5, 36.3, 26.8 and 20.2 ps
-on the four bits, so the new budgets give its netlist 17.5, 18.7, 3.2 and
-29.8 ps. The dispatch pins' arrival moved from 1,035.5 to 952.3 ps at worst,
+alone) and its second, routed round brought the latest arrivals at the four
+``ret_heads`` bits, over the four copies, to 806.5, 793.8, 819.0 and
+802.5 ps, from 908.4 ps at worst before (flat timing at SS, func, on the
+second round's extraction, with R11's netlist and parasitics in every copy;
+record R19). Each bit now takes its own budget, its arrival plus 55 ps
+rounded up to 5 ps: 865, 850, 875 and 860 ps. The partition's sign-off of
+R11 at 905 ps missed by 22.5, 36.3, 26.8 and 20.2 ps on the four bits, so
+the new budgets would leave that netlist 17.5, 18.7, 3.2 and 24.8 ps. The
+dispatch pins' arrival moved from 1,035.5 to 953.4 ps at worst,
 still over their 905 ps. Their budget stays at the window figure, because the
-partition registers them at its pins behind hold delay cells: at 1,005 ps its
-R11 netlist would miss by 30 ps, while flat timing, which times the real
-arrival through the real input buffer, read the dispatch lanes met.
+partition registers them at its pins behind hold delay cells: at 1,010 ps
+(the arrival plus 55 ps) its R11 netlist would miss by 35.4 ps, while flat
+timing, which times the real arrival through the real input buffer, read
+every dispatch lane met.
 
 Every other partition output also leaves from a flop (interface: heads, flush
 done and count, BIST result), so all outputs take the same 940 ps. The inputs
@@ -249,8 +250,8 @@ Ports                        Derivation                                         
 head_*, flush_done,          1,176 - 35 - 1.05 x 190                              940 ps
 flush_freed, bist_done,      (output from a flop)
 bist_fail, scan_out
-ret_heads[0], [1], [2], [3]  805.1, 791.0, 815.9, 799.6 measured on T19 after     865, 850,
-                             the partition-pin repair, + 55, rounded up           875, 855
+ret_heads[0], [1], [2], [3]  806.5, 793.8, 819.0, 802.5 measured on T19 after     865, 850,
+                             the partition-pin repair, + 55, rounded up           875, 860
                                                                                   ps
 disp_*                       1.05 x (190 + 620) + 55 (through the router)         905 ps
 flush_valid, flush_seq,      1.05 x (190 + 215 um x 0.7) + 55 = 412,              430 ps

@@ -59,7 +59,7 @@ load_ff = 8.0
 name = ["head_*", "flush_done", "flush_freed*", "bist_done", "bist_fail*", "scan_out*"]
 output_ns = [0.0, 0.940]
 
-# Each retire-count bit has a budget of its own in the SDC (865, 850, 875 and 855 ps); this is the
+# Each retire-count bit has a budget of its own in the SDC (865, 850, 875 and 860 ps); this is the
 # lowest of them
 [[timing.port]]
 name = ["ret_heads*"]
