@@ -588,6 +588,27 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 0
      - 15 after routing, 0 after ECO rounds 2 and 3
      - 4,682
+   * - E13
+     - rob_top
+     - Repair of the paths into the partition pins on T19's ECO database,
+       estimate only: 100 ps margin on the ``ret_heads`` paths (174 cells
+       changed), and 150 ps with the ``disp_`` paths (861 cells) (R19)
+     - worst into the pins 3.0 to 89.7
+     -
+     -
+     -
+     -
+     -
+   * - T19b
+     - rob_top
+     - ECO stage with the partition-pin margin, by hand on a copy of T19's
+       routing stage, from 04:00: round 1 swaps, round 2 routed (R19)
+     - -0.0 (pins +95.1); flat +0.2, loop through ``ret_*`` +77.3
+     - -0.0
+     - +8.8 (FF); flat +5.3
+     -
+     - 0 after round 2
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -610,7 +631,9 @@ model, the ECO stage on extracted parasitics and the flush cap),
 ``r17_release.rst`` (probes on T18, partition R11, top T19 and release 1.0),
 ``r18_eco_swap.rst`` (the top's ECO in phases, the threshold-swap round, T19's
 markers at the M6 bands, hand-off SDCs for each corner, and the release run
-of release 1.1), ``history.rst`` (the README's account
+of release 1.1), ``r19_partition_pins.rst`` (the paths into the partition
+pins, per-bit retire budgets, the top's port reference in flat timing,
+partition R12 and top T20), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
