@@ -602,12 +602,13 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
    * - T19b
      - rob_top
      - ECO stage with the partition-pin margin, by hand on a copy of T19's
-       routing stage, from 04:00: round 1 swaps, round 2 routed (R19)
-     - -0.0 (pins +95.1); flat +0.2, loop through ``ret_*`` +77.3
-     - -0.0
-     - +8.8 (FF); flat +5.3
+       routing stage, from 04:00: round 1 swaps, rounds 2 and 3 routed;
+       flat timing passes in all eight sessions with R11 (R19)
+     - +0.2 (pins +100.7); flat +0.5, loop through ``ret_*`` +77.3
+     - 0.0
+     - +10.8 (FF); flat +5.3
      -
-     - 0 after round 2
+     - 0 after rounds 2 and 3
      -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``

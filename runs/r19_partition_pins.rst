@@ -96,6 +96,7 @@ ran with it. The round table:
     round  start_ss  estimate_ss  extracted_ss  extracted_tns_ss  inputs_ss  markers  kept
     1      -100.8    -10.9        -10.9         -11.9             55.7       15       yes
     2      -10.9     -4.3         -0.0          -0.0              95.1       0        yes
+    3      -0.0      0.1          0.2           0.0               100.7      0        yes
 
 ``inputs_ss`` is the worst path into the partition pins in the top's own
 timing at SS. Round 1 swapped 833 cells in threshold alone, SLVT 2.3%: the
@@ -104,21 +105,28 @@ and the margin repair then swapped 405 cells on them, to +55.7 ps.
 Round 2's repair changed 81 cells on those paths (55.7 to 99.1 ps
 estimated, 95.1 ps extracted); its route stopped twice on DRT-1231 at
 ``slot_pc[454]_reg/SE`` and ``slot_pc[187]_reg/SE`` as in R18, and the third
-attempt's passes went from 2,126 markers to 0.
+attempt's passes went from 2,126 markers to 0. Round 3 added 28 hold buffers
+and changed 11 cells on the paths into the pins (58 nets rerouted, one route
+attempt), and the stage stopped with setup met at SS and the margin met.
 
 Flat timing on each round's database (netlist written from the round's
 database, the round's SPEF, R11 in every copy):
 
-=====================================  ==========  ==========  ==========
-Figure                                 Release     Round 1     Round 2
-=====================================  ==========  ==========  ==========
-Setup WNS at SS, func                  -46.7 ps    -14.8 ps    +0.2 ps
-Loop through the ``ret_*`` pins        -14.4 ps    +48.6 ps    +77.3 ps
-Worst ``ret_heads`` arrival            908.4 ps    840.5 ps    819.0 ps
-Worst dispatch arrival                 1,035.5 ps  969.3 ps    953.4 ps
-Hold WNS at FF, func                   -0.1 ps,    not run     +5.3 ps
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Release     Round 1     Round 2     Round 3
+=====================================  ==========  ==========  ==========  ==========
+Setup WNS at SS, func                  -46.7 ps    -14.8 ps    +0.2 ps     +0.5 ps
+Loop through the ``ret_*`` pins        -14.4 ps    +48.6 ps    +77.3 ps    +77.3 ps
+Worst ``ret_heads`` arrival            908.4 ps    840.5 ps    819.0 ps    812.3 ps
+Worst dispatch arrival                 1,035.5 ps  969.3 ps    953.4 ps    950.1 ps
+Hold WNS at FF, func                   -0.1 ps,    not run     +5.3 ps     +5.3 ps
                                        +5.3 ps
-=====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========  ==========
+
+On round 3's database all eight sessions of flat timing pass (from 05:24):
+setup +0.5 ps at SS in func, capture and bist and +737.8 ps in shift, hold
++5.3 ps at FF in all four modes; its per-bit arrivals, 806.0, 793.8, 812.3
+and 802.4 ps, lie within the budgets below less their 55 ps.
 
 (The release column's hold figures are with the flat design's own reference
 register and with the top's; see below.) Round 2's per-bit arrivals, over the four copies, were
