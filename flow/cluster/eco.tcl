@@ -114,9 +114,11 @@ proc design_is_routed {args} { return 0 }
 
 # Repair setup by sizing and threshold swap
 # Buffering, cloning, load splitting and pin swaps are left out, because their new or changed nets
-# would have no extracted parasitics to keep.
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100 \
-  -max_utilization 90
+# would have no extracted parasitics to keep. The repair aims 10 ps above met setup: in R12 it
+# reached +0.1 ps at SS, and the route and extraction after it read -6.1 ps on the same paths
+# (ret_heads[0] into the head slots), from the 20 rerouted nets and the 6 hold buffers.
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+  -repair_tns 100 -max_utilization 90
 step_done "repair_timing sizing"
 corner_report "after sizing"
 
