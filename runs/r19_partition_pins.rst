@@ -156,9 +156,62 @@ empty SDC the script stopped:
 
     Error: flat_timing.tcl, 92 flat: no reference pin in /var/cache/ugento-rob/probe/s14/empty.sdc
 
-The partition R12 and top T20
------------------------------
+Partitions R12 and R13
+----------------------
 
-``make top THREADS=8 TOP_THREADS=8`` from a checkout at 871a1ab, in a copy of
-the release build (``/var/cache/ugento-rob/b22``), from 04:52: the
-partition from its floorplan on, the top from its scan stage on.
+R12 is the partition at the new budgets: ``make top THREADS=8
+TOP_THREADS=8`` from a checkout at 871a1ab, in a copy of the release build
+(``/var/cache/ugento-rob/b22``), from 04:52, rebuilt the partition from its
+floorplan on. Its routing stage extracted -33.1 ps at SS (R11: -73.6 ps);
+its ECO stage repaired to +0.1 ps on the estimate, and the route and
+extraction after it read -6.1 ps:
+
+::
+
+    Startpoint: ret_heads[0] (input port clocked by clk)
+    Endpoint: head_entry[38]_reg (rising edge-triggered flip-flop clocked by clk)
+                   232.1  232.1   clock network delay (propagated)
+                   865.0 1097.1 ^ input external delay
+       2.7   25.5   10.4 1107.6 ^ ret_heads[0] (in)
+      11.1   17.5   19.7 1127.3 ^ input3908/Y (BUFx12f_ASAP7_75t_SL)
+    ...
+       1.4   19.9   30.1 1325.8 v _30889_/Y (AO21x1_ASAP7_75t_L)
+                   199.5 1375.5   clock network delay (propagated)
+                   -35.0 1340.5   clock uncertainty
+                   -20.6 1320.0   library setup time
+                           -6.1   slack (VIOLATED)
+
+``make signoff`` went on from there (05:54) and the partition's sign-off
+read:
+
+::
+
+    OPEN  slack        69 of 72 items passed, 345 s
+            fail setup/func/SS: -0.007316 ns (at least 0), ret_heads[0] to head_entry[38]_reg/D; 39 of 6467 endpoints miss, by 0.06654 ns in all
+    SIGNOFF OPEN rob_cluster (not signed off): 27 passed; open: slack
+
+with hold +5.5 ps and 16.20 mW. The ECO stage's single round had spent its
+gain on the 20 nets that it rerouted and its 6 hold buffers. Its repair now
+aims 10 ps above met setup (commit 35c7e5a), and the run was stopped during
+the top's clock tree. R13 is R12 with that ECO stage, run in a copy of its
+build (``/var/cache/ugento-rob/b23``): the repair resized 387 cells (372 in
+threshold alone, SLVT 1.6%) and reached +3.9 ps on the estimate, and the
+extraction after the route of 35 nets read +4.8 ps at SS.
+
+The partition's sign-off on R13 (``signoff run signoff/rob_cluster.toml -j 6``
+in a checkout at 35c7e5a, 06:20 to 06:31):
+
+::
+
+    FAIL  slack        72 of 73 items passed, 424 s
+            fail pending/*: nothing fails under the pending row rob_cluster:slack: remove the row
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.003635, recorded as -0.0363 (within 0.0235)
+    figures: ... power_mw=16.214 period_ns=1.176 setup_slack_ns=0.003635 hold_slack_ns=0.00545 ...
+    SIGNOFF FAIL rob_cluster (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every timing item passed: setup +3.6 ps at SS, hold +5.5 ps. The two
+failures are the pending row, which nothing fails under any more, and the
+record, which holds release 1.1's -36.3 ps and is written again by a release
+run's ``--record``. Both pending rows were removed (``rob_top:levels`` waited
+on this one).
