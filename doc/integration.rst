@@ -362,5 +362,16 @@ Flat timing     Across the hierarchy at SS -46.7 ps from                      T1
 Levels          The top's sign-off needs the partition's PASS                 T19
 ==============  ============================================================  ==========
 
-``signoff/pending`` gives the sign-off items with their reasons. The flat
-timing comes from the project's checks (:doc:`checks`).
+``signoff/pending`` gave these items with their reasons in release 1.1. The
+flat timing comes from the project's checks (:doc:`checks`).
+
+Since release 1.1 the causes of these items are fixed in the flow and the
+constraints (record ``runs/r19_partition_pins.rst``): the top repairs the
+paths into the partitions' ``ret_heads`` and dispatch pins to a 100 ps
+margin, the ``ret_heads`` budgets follow the measured flat arrival bit by
+bit (865, 850, 875 and 860 ps), and flat timing counts the top's port
+budgets from the top's own reference registers. Partition R13 meets setup
+(+3.6 ps at SS) and hold (+5.5 ps) in its own sign-off, and flat timing of
+R13 with a top repaired this way passed in all eight sessions. The top built
+on R13 and a release run of both levels have not finished, so the hand-off
+views of release 1.1 are still the ones to take.

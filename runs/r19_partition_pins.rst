@@ -215,3 +215,21 @@ failures are the pending row, which nothing fails under any more, and the
 record, which holds release 1.1's -36.3 ps and is written again by a release
 run's ``--record``. Both pending rows were removed (``rob_top:levels`` waited
 on this one).
+
+Flat timing with R13 in every copy, on the T19b top of round 3 (R13's
+sign-off netlist and its ECO stage's SPEF, from 06:50), passed in all eight
+sessions: setup +0.5 ps at SS in func, capture and bist and +737.8 ps in
+shift, hold +3.7 ps at FF in all four modes, the loop through the ``ret_*``
+pins at +79.1 ps at worst (``u_cluster3/head_entry[6]_reg`` into
+``u_cluster0/head_valid[0]_reg``). This mixes a top built on R11's views
+with R13; the top built on R13 is T21, below.
+
+Top T21
+-------
+
+``make top THREADS=8 TOP_THREADS=8`` from a checkout at 35c7e5a in the
+R12 build folder, with R13's partition copied in (06:17): the top from its
+floorplan on. The routing stage's repair of the paths into the partition
+pins, on the global routes, found 53,142 paths under 100 ps on 2,831 cells
+and took the worst from +0.3 to +34.4 ps (398 cells changed, 193 of them
+sized); SLVT stayed at 0.1%.
