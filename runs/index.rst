@@ -610,6 +610,29 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      - 0 after rounds 2 and 3
      -
+   * - R12
+     - rob_cluster
+     - Per-bit ``ret_heads`` budgets (865, 850, 875, 860 ps) at 871a1ab,
+       from the floorplan on, 04:52 to 05:54 (a start at 74cb4bd with 855 ps
+       on bit 3 was stopped in its routing stage); its sign-off in ``make
+       signoff`` read OPEN on slack (R19)
+     - -7.3 (ECO estimate +0.1, extracted -6.1)
+     - -66.5
+     - +5.5
+     -
+     - 0
+     - 3,514
+   * - R13
+     - rob_cluster
+     - R12 with the ECO's 10 ps setup margin, ECO stage on, 06:02 to 06:17;
+       its own sign-off passes every timing item, FAIL only on the stale
+       pending row and record (R19)
+     - +3.6 (ECO estimate +3.9, extracted +4.8)
+     - 0
+     - +5.5
+     -
+     - 0
+     - 3,515
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
