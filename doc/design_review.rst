@@ -527,3 +527,19 @@ T17's ECO round.
        815.9 ps at worst.
      - Flat timing, the partition's sign-off at its new budgets, and the
        ECO stage's round table (R19).
+   * - L18
+     - T21's routing stage ended at SS -276.3 ps and FF hold -71.2 ps, where
+       T19's ended at -100.8 and +1.4 ps. The clock net of one PC macro,
+       ``clk_pc_4_net``, carries 70.3 fF in T21's routing-stage extraction
+       against 50.3 to 53.1 fF for the other seven and 51.6 fF in T19: at
+       global route its wire took 220.3 ps to the macro's ``rclk`` at FF
+       (498.4 ps of slew), so the macro's clock came late, and hold at its
+       address and data pins read -212.1 ps before the routing stage's
+       repair, which inserted 4 buffers and stopped short.
+     - High
+     - Not fixed. ECO round 1's threshold swaps took SS to +0.1 ps, and
+       round 2 repaired hold on the estimate (+8.1 ps at FF with 126
+       buffers). Why the router detoured this one net was not found. The
+       clock nets' layers (M4 to M7) and the M6 bands over the macro's pin
+       edge (L15) are the first suspects.
+     - T21's routing-stage and ECO reports (R19).

@@ -633,6 +633,17 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      - 0
      - 3,515
+   * - T21
+     - rob_top
+     - Top on R13 with the partition-pin repair at global route and in the
+       ECO, from the floorplan on, from 06:17 at 35c7e5a; ``clk_pc_4_net``
+       detoured (L18); ECO round 2 still routing at landing (R19)
+     - -276.3 routed, +0.1 after round 1
+     - -11,495.7 routed
+     - -71.2 (FF) routed, +8.1 estimated in round 2
+     -
+     - 3 after routing
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),

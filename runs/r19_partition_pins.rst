@@ -233,3 +233,31 @@ floorplan on. The routing stage's repair of the paths into the partition
 pins, on the global routes, found 53,142 paths under 100 ps on 2,831 cells
 and took the worst from +0.3 to +34.4 ps (398 cells changed, 193 of them
 sized); SLVT stayed at 0.1%.
+
+The routing stage then ended far from T19's (``route_report.txt``):
+
+::
+
+    SS setup_wns_ps -276.3 setup_tns_ps -11495.7 hold_wns_ps 0.0 hold_tns_ps 0.0
+    FF setup_wns_ps 0.0 setup_tns_ps 0.0 hold_wns_ps -71.2 hold_tns_ps -450.6
+
+against -100.8 ps and +1.4 ps in T19. Already at global route, before any
+repair, FF hold read -212.1 ps (T19: -3.7 ps), and the routing stage's hold
+repair inserted 4 buffers and stopped short (``RSZ-0064``) at -111.8 ps. A
+probe of the two global-route databases found the worst hold path in T21
+ending at ``u_pc_bank4.u_ram/raddr_in[1]`` with the macro's clock late:
+
+::
+
+     2   69.0    8.1   29.2  256.8 ^ clk_pc_4/Y (BUFx12f_ASAP7_75t_L)
+                498.4  220.3  477.1 ^ u_pc_bank4.u_ram/rclk (fakeregfile_64x64)
+
+and the routing stage's extraction gives ``clk_pc_4_net`` 70.3 fF, against
+50.3 to 53.1 fF for the other seven PC clock nets and 51.6 fF in T19. One
+PC macro's clock wire was detoured; why was not found (design review L18).
+
+ECO round 1 swapped 526 cells in threshold and took SS to +0.1 ps and the
+partition pins from +37.3 to +97.9 ps, with FF hold still at -71.1 ps. Round
+2 added 126 hold buffers (FF hold +8.1 ps on the estimate), resized 12 cells
+and tore up 152 of the 278 changed nets; its route's first pass left 1,552
+markers and later passes 6, then 5.
