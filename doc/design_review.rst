@@ -472,7 +472,7 @@ T17's ECO round.
        ends without clean-up and is not kept. Why the larger change did not
        converge in the strip was not found.
      - The ECO stage's round table and each round's report (R18). The
-       clean-up phase has not run in the new form.
+       clean-up phase first ran on real markers in T21's round 2 (R19).
    * - L15
      - T19's routing stage left 15 markers: shorts of five top nets into
        ``u_cluster0``'s M4 obstruction and into the top's M6 band blockage

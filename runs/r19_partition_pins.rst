@@ -261,3 +261,17 @@ partition pins from +37.3 to +97.9 ps, with FF hold still at -71.1 ps. Round
 2 added 126 hold buffers (FF hold +8.1 ps on the estimate), resized 12 cells
 and tore up 152 of the 278 changed nets; its route's first pass left 1,552
 markers and later passes 6, then 5.
+
+That route ended with 5 markers against the routing stage's 3, and the ECO
+stage's clean-up phase ran on real markers for the first time:
+
+::
+
+    eco: hold21458 back from BUFx3_ASAP7_75t_R to BUFx2_ASAP7_75t_R
+    eco: clean-up 1: 5 markers, 1 cells back to their routing-stage master, 5 of 5 nets torn up and routed again: net21448 net15216 {slot_data\[87\]} {u_pc_bank5.rdata\[34\]} _09851_
+
+The route after it left 56 markers on its first pass and was still running
+when this record was written (08:58). The build goes on to the final stage,
+and a watcher then starts ``make signoff THREADS=8 TOP_THREADS=8
+SIGNOFF_ARGS=--record`` from a clean checkout of the latest commit in the
+same build folder; neither result is in this record.
