@@ -70,8 +70,59 @@ puts "place: global placement without pins"
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/top/pins.tcl
 
+# Hold the dispatch slot registers under their ports
+# The registers behind disp_entry, disp_valid and disp_cluster feed the lane crossbar, whose
+# loads reach all four partitions, so the placer pulls them toward the die's middle. In T24 it
+# left 129 of the 368 slot_entry registers between y 100 and 140 um, in the channels beside the
+# PC table, where global routing has no horizontal room over the macros. Their input wires from
+# the north pins then detoured: one input buffer drove 75.6 fF after routing against 16.3 fF
+# estimated at placement, and the route stage read -324.0 ps at SS. The clock wires to the
+# leaves there detoured as well, and sign-off read the port registers' skew at 97.0 ps against
+# 58.8 ps on 48 of those registers. Each register is therefore set under its port, just inside
+# the pin strip, held there while global placement places the crossbar against it, and
+# legalized with the rest.
+set strip_bottom [expr {double([[[$block findInst u_cluster0] getBBox] yMax]) / $dbu}]
+set row_height 0.27
+set site_width 0.054
+set core_bottom 1.08
+set slot_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^disp_(entry|valid|cluster)\[} [$bterm getName]]} { lappend slot_ports $bterm }
+}
+set slot_registers {}
+foreach bterm $slot_ports {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D"} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    lappend slot_registers [list $port_x $inst]
+  }
+}
+if {[llength $slot_registers] < 368} {
+  error "place: found [llength $slot_registers] registers behind the disp_entry, disp_valid and disp_cluster ports, expected 392"
+}
+set slot_index 0
+foreach entry [lsort -real -index 0 $slot_registers] {
+  lassign $entry port_x inst
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set x [expr {min(max($port_x - $width / 2.0, $column_left + 1.0), $column_right - 1.0 - $width)}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set row [expr {round(($strip_bottom + 1.0 - $core_bottom) / $row_height) + 2 * ($slot_index % 8)}]
+  set y [expr {$core_bottom + $row * $row_height}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr slot_index
+}
+puts [format "place: %d slot registers held under their ports, y %.2f to %.2f um" [llength $slot_registers] \
+  [expr {$strip_bottom + 1.0}] [expr {$strip_bottom + 1.0 + 14 * $row_height}]]
+
 puts "place: global placement"
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+foreach entry $slot_registers { [lindex $entry 1] setPlacementStatus PLACED }
 
 # Stitch the scan chains
 # Chains follow placement, and the repairs below then see the scan paths.
