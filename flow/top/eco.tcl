@@ -282,6 +282,51 @@ if {$phase eq "swap"} {
     incr kept_size
   }
   puts "eco: $kept_size resized cells kept at their size"
+
+  # Undo the swaps that cost hold
+  # A faster flavour shortens the early paths through a cell as well. In T25's first round the
+  # swaps took FF hold from -14.1 to -16.1 ps, from bist_active_reg into u_pc_bank7's write data
+  # through an AO21 swapped to SLVT, and the round stopped on its hold check. Every swapped cell
+  # on a hold path below the round's floor, or loading a net of such a path, goes back to its old
+  # master, until no such path holds one.
+  set hold_floor $start_hold_ff
+  foreach corner $top_corners {
+    set hold_floor [expr {min($hold_floor, [lindex [dict get $start $corner] 2])}]
+  }
+  set unswapped 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set names {}
+    foreach corner $top_corners {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_floor \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+          set pins_here [list $pin]
+          set nets [get_nets -quiet -of_objects $pin]
+          if {[llength $nets]} { set pins_here [get_pins -quiet -of_objects $nets] }
+          foreach other $pins_here {
+            set inst [$other instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {$db_inst eq "NULL" || $db_inst eq ""} continue
+            dict set names [$db_inst getName] 1
+          }
+        }
+      }
+    }
+    set reverted 0
+    foreach name [dict keys $names] {
+      if {![dict exists $before_cells $name]} continue
+      set inst [$block findInst $name]
+      set old_master [lindex [dict get $before_cells $name] 0]
+      if {[[$inst getMaster] getName] eq $old_master} continue
+      if {![$inst swapMaster [[ord::get_db] findMaster $old_master]]} { error "eco: swapMaster $name back to $old_master failed" }
+      incr reverted
+    }
+    puts [format "eco: hold pass %d, %d cells on or loading hold paths under %.1f ps, %d swaps undone" $pass [dict size $names] $hold_floor $reverted]
+    incr unswapped $reverted
+    if {!$reverted} break
+  }
+  puts "eco: $unswapped swaps undone for hold"
   set repaired [corner_report "estimate"]
   set inputs_estimate [partition_input_slack]
   set slew_after [slew_pins]
