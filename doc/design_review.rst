@@ -584,9 +584,28 @@ T17's ECO round.
        129 of the 368 slot registers between y 100 and 140 um, against 55 in
        T23.
      - High
-     - Open. The ECO stage's rounds repair most of it (-186.7 ps after the
-       threshold swaps, -0.7 ps extracted after the second round, with 7
-       slew pins left at SS). Keeping
-       the slot registers near their ports, or buffering the input wires at
-       global route, would remove the cause.
-     - T24's routing and ECO reports (R21).
+     - Fixed in the top's placement stage (commit e0e065a): the 384
+       registers behind ``disp_entry``, ``disp_valid`` and ``disp_cluster``
+       are set under their ports inside the pin strip and held there while
+       global placement runs. The cause was traced on T24's databases: the
+       data and clock wires into the registers beside the PC table routed
+       far longer than estimated (16.3 fF estimated, 75.6 fF routed on one
+       input buffer; a clock leaf at 140.2 ps against 65.3 ps), which gave
+       the port-register skew and the hold miss in shift as well. In T25
+       every ``slot_entry`` register lies above y 200 um, and the routing
+       stage read -237.4 ps at SS with its worst paths into the PC table's
+       write data.
+     - T24's routing and ECO reports (R21); T24's databases and T25's
+       stages (R22).
+   * - L22
+     - The top ECO's first round swaps threshold flavours alone to repair
+       setup, and a faster flavour shortens the early paths through the cell
+       too. In T25 it took FF hold from -14.1 to -16.1 ps
+       (``bist_active_reg`` into ``u_pc_bank7``'s write data through an AO21
+       swapped to SLVT), and the stage stopped on the round's hold check.
+     - High
+     - Fixed in the ECO's swap phase (commit f25b2a6): every swapped cell on,
+       or loading a net of, a hold path under the round's floor goes back to
+       its old master. In T25 that undid 1 of 1,193 swaps, and the round
+       ended at -18.8 ps at SS with FF hold at its start of -14.1 ps.
+     - T25's ECO log (R22).

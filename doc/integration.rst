@@ -381,7 +381,8 @@ budgets from the top's own reference registers. Partition R17 reads
 ``SIGNOFF PASS`` in the release run at commit 4564532 (setup +5.7 ps at SS,
 hold +6.4 ps). Its dispatch and control pins no longer lie in the rows of the
 two M6 bands that cross the bank stack, so the partition's pin map differs
-from release 1.1's. The top built on R17 (T24) had not finished when this
-was written, so the hand-off views of release 1.1 are still the only
-complete set. Note that their Liberty models were written with no driver on
+from release 1.1's. No top built on R17 has been signed off yet: T24 read
+FAIL, and T25, which holds the dispatch slot registers under their ports,
+had not finished its sign-off when this was written (README, Status). So
+the hand-off views of release 1.1 are still the only complete set. Note that their Liberty models were written with no driver on
 any input, so their setup figures are optimistic at every data input.

@@ -475,7 +475,7 @@ of the synchronizers are not on chains.
 The memory BIST runs March C- on all 24 macros at once at the clk rate,
 started and read through the TAP.
 
-Scan chains as built in R17 and T24: two partition chains of 1,559 and 1,558
+Scan chains as built in R17 and T25: two partition chains of 1,559 and 1,558
 flops, and eight top chains of 1,866 to 1,868 flops with one lockup latch
 each. The 94 flops with an asynchronous set or reset (the TAP, the reset
 synchronizers and the synchronizers' stages) and the first stage of the BIST

@@ -7,7 +7,7 @@ March C- on all 24 register-file macros at once at the ``clk`` rate and keeps
 one fail bit for each macro. Eight scan chains pass through the top's flops
 and the four partition copies. They are shifted on ``tck`` at 50 MHz and
 captured at speed with two ``clk`` pulses at 850 MHz. The TAP registers and
-the BIST come from the RTL, and the chains from the placement of runs T24
+the BIST come from the RTL, and the chains from the placement of runs T25
 (the top) and R17 (the partition). The
 ports and cycle rules of the design are in :doc:`interface`.
 
@@ -338,7 +338,8 @@ Shift and capture
 
 Hold ``trst_n`` low through every scan pattern. It keeps the TAP in reset and
 its start level low, and in test mode it also clears the BIST result register
-(``result_done_reg`` and ``result_fail[*]_reg``, on top chain 2 in T24) at each
+(``result_done_reg`` and ``result_fail[*]_reg``, on top chains 1 and 2 in
+T25) at each
 capture pulse, where those flops always capture 0. ``rst_n`` may take either
 value in shift, because every reset in the ``clk`` domain is synchronous and a
 scan flop in shift takes SI. In capture it is the core reset of the pattern.

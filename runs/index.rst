@@ -753,6 +753,18 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 21
      - 1 after routing, 1 after the ECO
      -
+   * - T25
+     - rob_top
+     - Top on R17 with the slot registers held under their ports, in the
+       release run at e0e065a from 05:26; routed at 08:37; the ECO stopped
+       on hold after its swap round and ran again at f25b2a6 from 08:46
+       (R22)
+     - -237.4 routed, -18.8 after the swap round
+     - -26,912.2 routed
+     - -14.1 (FF, routed)
+     - 44
+     - 1 after routing
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -782,7 +794,9 @@ flush, the BIST restart, partitions R14 to R16, the PC clock buffers in
 T22 and T23, the release run at c75baff and the fixed outline),
 ``r21_bank_crossing.rst`` (the crossing at the bank stack, the partition
 ECO's buffer bypass and register swaps, partition R17, top T24 and the
-release run at 4564532), ``history.rst`` (the README's account
+release run at 4564532), ``r22_slot_registers.rst`` (the slot registers
+under their ports, the ECO's swap round and hold, top T25 and the release
+run at f25b2a6), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
