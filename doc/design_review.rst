@@ -609,3 +609,14 @@ T17's ECO round.
        its old master. In T25 that undid 1 of 1,193 swaps, and the round
        ended at -18.8 ps at SS with FF hold at its start of -14.1 ps.
      - T25's ECO log (R22).
+   * - L23
+     - The slew pins that the top ECO leaves lie on long wires that pass the
+       PC table in the column's side channels. In T25, ``net15121`` runs
+       from a placement buffer at (87, 102) um to one load at (84, 213) um,
+       and a BUFx12f on it still gives 609.9 ps of slew at SS. The ECO's
+       repair phase only resizes drivers for slew, so such a wire keeps its
+       miss: T24 ended with 7 such pins, and T25's second round with 7.
+     - High
+     - Open. A repeater on these wires, at global route or in the ECO's
+       repair phase, would mend them.
+     - T25's ECO log (R22).

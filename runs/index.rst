@@ -759,11 +759,12 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
        release run at e0e065a from 05:26; routed at 08:37; the ECO stopped
        on hold after its swap round and ran again at f25b2a6 from 08:46
        (R22)
-     - -237.4 routed, -18.8 after the swap round
-     - -26,912.2 routed
-     - -14.1 (FF, routed)
+     - -237.4 routed, -18.8 after the swap round, -7.3 after the second
+       round
+     - -26,912.2 routed, -12.9 after the second round
+     - -14.1 (FF, routed), +8.0 (FF, second round)
      - 44
-     - 1 after routing
+     - 1 after routing, 1 after the second round
      -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``

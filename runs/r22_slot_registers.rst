@@ -128,3 +128,28 @@ folder; every stage before the ECO was up to date, and the partition read
   first pass, 1 swap undone, none in the second; 1,192 swaps kept. SS setup
   -18.8 ps (TNS -59.8 ps), FF hold -14.1 ps, 99 slew pins at SS, paths into
   the partition pins at 49.5 ps, the routing stage's 1 marker. Kept.
+* ECO round 2 (repair, route, finish): its estimate met setup at SS
+  (0.0 ps) with FF hold +8.0 ps; of 96 slew pins at SS, 22 were left after
+  24 drivers were resized; 81 cells added, 39 resized, 63 swapped, 273 nets
+  routed again. Its detailed route took 3,825 s and left 1 marker.
+  Extracted: SS setup -7.3 ps (TNS -12.9 ps), FF hold +8.0 ps, 7 slew pins,
+  paths into the partition pins at 93.2 ps. Kept.
+* The slew pins that driver sizing did not mend lie on long wires beside
+  the PC table. On round 1's database, ``net15121`` runs from
+  ``place15121`` at (87, 102) um to one load at (84, 213) um, and
+  ``net15574`` from (120, 111) to (88, 220) um; a BUFx12f on the first
+  still gave 609.9 ps of slew against 733.6 ps. Such a wire needs a
+  repeater, and the ECO's repair phase sizes drivers only.
+* ECO round 3 (repair): estimate SS +0.2 ps, FF hold +10.0 ps, 4 slew pins;
+  26 cells added, 68 nets routed again. Its detailed route was running
+  when this record was written.
+
+State at the end of this round
+------------------------------
+
+The release run at f25b2a6 was in the third ECO round of T25 when this
+record was written (10:07). The top's final stage, its sign-off, flat
+timing, the power check, the netlist simulations and the top's hand-off
+views had not run. The ECO stage's second round left -7.3 ps at SS and 7
+slew pins, so the top's sign-off would have read FAIL had the run stopped
+there.
