@@ -617,6 +617,8 @@ T17's ECO round.
        repair phase only resizes drivers for slew, so such a wire keeps its
        miss: T24 ended with 7 such pins, and T25's second round with 7.
      - High
-     - Open. A repeater on these wires, at global route or in the ECO's
-       repair phase, would mend them.
+     - Open. A repeater on these wires would mend them, but it must be
+       placed by the wire's routed length or slew: on T25's second round,
+       ``repair_design`` held to the 6 slew nets inserted 1 buffer, since
+       its own estimate of those wires passes (R22).
      - T25's ECO log (R22).

@@ -144,6 +144,20 @@ folder; every stage before the ECO was up to date, and the partition read
   26 cells added, 68 nets routed again. Its detailed route was running
   when this record was written.
 
+A probe of repeaters on the slew nets
+-------------------------------------
+
+On round 2's database with its SPEF (a script under ``build/``, not
+committed), ``report_check_types -max_slew`` at SS named 7 pins on 6 nets,
+the worst ``_44803_/A`` at 636.6 ps on ``net15121``. With every other net
+held ``dont_touch``, ``repair_design -slew_margin 30 -cap_margin 20``
+inserted 1 buffer in those 6 nets and resized 1 cell. Holding the cells as
+well stopped it at once (``RSZ-3006``: no buffer goes before a held load).
+The repair judges a net by its own estimate of the wire, on which these
+nets pass; only their routes, which detour beside the PC table, miss. A
+repeater that mends them must be placed by the wire's length or by the
+routed slew, not by ``repair_design``'s estimate.
+
 State at the end of this round
 ------------------------------
 
