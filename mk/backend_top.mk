@@ -33,9 +33,10 @@ route-top: hold-test-top
 	  --out $(TOP_RUN_DIR)/route.odb $(TOP_RUN_DIR)/route_report.txt \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/route.tcl
 
-# Timing ECO rounds on the routed top: sizing and threshold swap on the extracted parasitics,
-# changed nets routed again and extracted, until a round gains under 5 ps
-TOP_ECO_ROUNDS ?= 3
+# Timing ECO rounds on the routed top: sizing, threshold swap and slew repeaters on the extracted
+# parasitics, changed nets routed again and extracted, until setup and slew are met or a round
+# gains too little (eco_rounds.sh)
+TOP_ECO_ROUNDS ?= 4
 
 eco-top: route-top
 	@$(TOP_STAGE) eco-top $(TOP_RUN_DIR)/eco.stamp \

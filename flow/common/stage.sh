@@ -42,6 +42,9 @@ if [[ $current == yes ]]; then
 fi
 
 # Run and log
+# The hash is handed to the command, so that a stage of several steps can keep the steps that an
+# earlier run of the same inputs finished (the top's ECO rounds do).
+export STAGE_HASH=$hash
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
 log=${stamp%.stamp}.log

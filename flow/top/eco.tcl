@@ -229,6 +229,7 @@ proc record_start {} {
   set ::start [corner_report "start"]
   set ::start_hold_ff [lindex [dict get $::start FF] 2]
   set ::inputs_start [partition_input_slack]
+  set ::slew_start [dict size [slew_pins]]
   set ::before_cells {}
   foreach inst [$::block getInsts] {
     lassign [$inst getLocation] x y
@@ -372,9 +373,10 @@ if {$phase eq "swap"} {
   set moved 0
   set unwired 0
   set slew_resized 0
+  set repeaters 0
   set dirty_count 0
   save_state {route_markers start start_hold_ff repaired inputs_start inputs_estimate before_cells added removed resized swapped moved share
-              unwired slew_before slew_after slew_resized dirty_count markers}
+              unwired slew_start slew_before slew_after slew_resized repeaters dirty_count markers}
   puts "eco: wrote $routed_file, $markers router markers as in $in_drc"
   step_done "write"
 }
@@ -491,6 +493,144 @@ foreach name [dict keys $slew_nets] {
 set slew_after [slew_pins]
 puts "eco: slew pins over the limit at SS: [dict size $slew_before] before, [dict size $slew_after] after $slew_resized drivers resized"
 step_done "slew driver sizing"
+
+# Repeaters on the nets that driver sizing leaves over the slew limit
+# In T25 the pins that sizing did not mend lay on long wires beside the PC table: net15121 ran
+# from (87, 102) to one load at (84, 213) um, and a BUFx12f on it still gave 609.9 ps of slew at
+# SS. repair_design judges a net by its own estimate of the wire, on which such a net passes, so
+# with only those nets free it inserted 1 buffer on 6 nets (design review L23). Here each such
+# net gets repeaters at explicit positions: the loads at least half the farthest load's distance
+# from the driver move to the last repeater, and the repeaters stand evenly on the line from the
+# driver to those loads' centre, each moved along that line to the nearest point outside every
+# block and its halo. A wire's slew grows with the square of its length, so a net at s times the
+# limit takes ceil(sqrt(s)) - 1 repeaters, at least 1 and at most 3. The new cells are legalized
+# and their nets routed with the rest of the round's changes; a net still over the limit after
+# extraction gets more repeaters in the next round. Clock nets and nets on ports are left.
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+if {$repeater_master eq "NULL"} { error "eco: no master BUFx6f_ASAP7_75t_L for the repeaters" }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+  lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set core [$block getCoreArea]
+proc repeater_free {x y} {
+  set width [$::repeater_master getWidth]
+  set height [$::repeater_master getHeight]
+  if {$x < [$::core xMin] || $y < [$::core yMin] || $x + $width > [$::core xMax] || $y + $height > [$::core yMax]} {
+    return 0
+  }
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} { return 0 }
+  }
+  return 1
+}
+# The point nearest to fraction t of the line from (x0, y0) to (x1, y1) where a repeater fits
+proc repeater_point {x0 y0 x1 y1 t} {
+  for {set step 0} {$step <= 50} {incr step} {
+    foreach sign {1 -1} {
+      set u [expr {$t + $sign * $step * 0.01}]
+      if {$u <= 0.0 || $u >= 1.0} continue
+      set x [expr {round($x0 + $u * ($x1 - $x0))}]
+      set y [expr {round($y0 + $u * ($y1 - $y0))}]
+      if {[repeater_free $x $y]} { return [list $x $y] }
+    }
+  }
+  return {}
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set slew_sized [slew_pins]
+set repeater_nets {}
+dict for {pin slew} $slew_sized {
+  set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set worst [expr {[dict exists $repeater_nets $name] ? max([dict get $repeater_nets $name], $slew) : $slew}]
+  dict set repeater_nets $name $worst
+}
+set repeaters 0
+set repeater_index 0
+while {[$block findInst eco_rep_${round}_$repeater_index] ne "NULL"} { incr repeater_index }
+dict for {name slew} $repeater_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no database net $name for a repeater" }
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+    puts "eco: slew on $name, a clock net or a net on a port, no repeater"
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} { puts "eco: slew on $name, no driver or no load, no repeater"; continue }
+  lassign [iterm_xy $driver] dx dy
+  set farthest 0
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] lx ly
+    set farthest [expr {max($farthest, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  set far {}
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) >= 0.5 * $farthest} {
+      lappend far $iterm
+      set cx [expr {$cx + $lx}]
+      set cy [expr {$cy + $ly}]
+    }
+  }
+  set cx [expr {$cx / [llength $far]}]
+  set cy [expr {$cy / [llength $far]}]
+  set limit_ps [expr {[sta::time_sta_ui 0.32e-9]}]
+  set count [expr {min(3, max(1, int(ceil(sqrt($slew / $limit_ps))) - 1))}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set point [repeater_point $dx $dy $cx $cy [expr {double($k) / ($count + 1)}]]
+    if {[llength $point]} { lappend points $point }
+  }
+  if {![llength $points]} { puts "eco: slew on $name, no free point on the line to its loads, no repeater"; continue }
+  # A chain from the driver's net to the far loads
+  set feed $net
+  set placed {}
+  foreach point $points {
+    set inst_name eco_rep_${round}_$repeater_index
+    set net_name ${inst_name}_net
+    incr repeater_index
+    if {[$block findNet $net_name] ne "NULL" || [$block findInst $net_name] ne "NULL"} { error "eco: name $net_name is taken" }
+    set inst [odb::dbInst_create $block $repeater_master $inst_name]
+    lassign $point x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $net_name]
+    $out setSigType SIGNAL
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $out
+    set feed $out
+    lappend placed [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr repeaters
+  }
+  foreach iterm $far { $iterm disconnect; $iterm connect $feed }
+  puts [format "eco: slew on %s, %.1f ps: %d repeaters at %s um for %d of %d loads, from (%.1f, %.1f) to (%.1f, %.1f) um" \
+    $name $slew [llength $points] [join $placed {, }] [llength $far] [llength $loads] \
+    [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+}
+set slew_after [slew_pins]
+puts "eco: slew pins over the limit at SS: [dict size $slew_sized] after sizing, [dict size $slew_after] after $repeaters repeaters on [dict size $repeater_nets] nets (new nets not yet routed)"
+step_done "slew repeaters"
 
 # Restore the hold margin
 # The repair target sits 2 ps above the starting FF margin, so that re-extraction of the rerouted
@@ -619,7 +759,7 @@ step_done "global_route -end_incremental"
 
 write_db $groute_file
 save_state {route_markers start start_hold_ff repaired inputs_start inputs_estimate before_cells added removed resized swapped moved share
-            unwired slew_before slew_after slew_resized}
+            unwired slew_start slew_before slew_after slew_resized repeaters}
 set handle [open $state_file a]
 puts $handle [list set ::dirty_count [dict size $dirty_nets]]
 close $handle
@@ -750,6 +890,7 @@ puts $handle [format "%-32s %8d" "slew pins at SS, start" [dict size $slew_befor
 puts $handle [format "%-32s %8d" "slew pins at SS, estimate" [dict size $slew_after]]
 puts $handle [format "%-32s %8d" "slew pins at SS, extracted" [dict size $slew_extracted]]
 puts $handle [format "%-32s %8d" "drivers resized for slew" $slew_resized]
+puts $handle [format "%-32s %8d" "slew repeaters" $repeaters]
 puts $handle ""
 puts $handle "phase    step                                     seconds into the phase"
 set times [open $times_file]
@@ -771,6 +912,8 @@ puts $handle [format "start_inputs_ss %.1f" $inputs_start]
 puts $handle [format "estimate_inputs_ss %.1f" $inputs_estimate]
 puts $handle [format "extracted_inputs_ss %.1f" $inputs_extracted]
 puts $handle "inputs_margin $partition_input_margin"
+puts $handle "start_slew_pins_ss $slew_start"
+puts $handle "extracted_slew_pins_ss [dict size $slew_extracted]"
 puts $handle "markers $markers"
 puts $handle "route_markers $route_markers"
 close $handle

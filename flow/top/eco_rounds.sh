@@ -73,15 +73,40 @@ kept=0
 kept_wns=""
 summary=$out/eco_rounds.txt
 kept_goal=""
-echo "round  start_ss  estimate_ss  extracted_ss  extracted_tns_ss  inputs_ss  markers  kept" > "$summary"
+kept_slew=""
+echo "round  start_ss  estimate_ss  extracted_ss  extracted_tns_ss  inputs_ss  markers  slew_pins  kept" > "$summary"
+
+# A round that ended in an earlier run of the same stage is taken as it stands
+# stage.sh gives the hash of the stage's inputs and command (STAGE_HASH). A round's key is that
+# hash, written when the round has ended; the rounds run from the same inputs in the same order,
+# so a round with the stage's key and all its files is the one that this run would make. A run
+# cut short (a session's end) then starts again at the round that it was in.
+round_files() {
+  local r=$1
+  echo "$out/eco_round${r}.odb" "$out/eco_round${r}.spef" "$out/eco_round${r}_drc.rpt" \
+    "$out/eco_round${r}_figures.txt" "$out/eco_round${r}_report.txt"
+}
+round_done() {
+  local r=$1 file
+  [[ -n ${STAGE_HASH:-} && -f $out/eco_round${r}.key && $(cat "$out/eco_round${r}.key") == "$STAGE_HASH" ]] || return 1
+  for file in $(round_files "$r"); do [[ -f $file ]] || return 1; done
+}
 for (( round = 1; round <= rounds; round++ )); do
   echo "eco: round $round of $rounds from $odb"
-  rm -f "$out/eco_round${round}.odb" "$out/eco_round${round}_figures.txt" "$out/eco_round${round}_figures_route.txt"
+  if round_done "$round"; then
+    echo "eco: round $round ended in an earlier run of this stage with the same inputs, taken as it stands"
+  else
+  rm -f "$out/eco_round${round}.key" "$out/eco_round${round}.odb" "$out/eco_round${round}_figures.txt" \
+    "$out/eco_round${round}_figures_route.txt"
   if ! run_round "$round" "$odb" "$spef" "$drc" "$@"; then
     if (( round == 1 )); then echo "eco: round 1 FAILED" >&2; exit 1; fi
     echo "eco: round $round FAILED, keeping round $kept (0 is the routing stage's database)"
-    printf '%-6s %-9s %-12s %-13s %-17s %-10s %-8s %s\n' "$round" - - - - - - "no, the round failed" >> "$summary"
+    printf '%-6s %-9s %-12s %-13s %-17s %-10s %-8s %-10s %s\n' "$round" - - - - - - - "no, the round failed" >> "$summary"
     break
+  fi
+  # The round's own files stay as the kept database's input: the finish phase renamed the routed
+  # database, and a round that stopped in a phase has no figures
+  [[ -n ${STAGE_HASH:-} ]] && echo "$STAGE_HASH" > "$out/eco_round${round}.key"
   fi
   figures=$out/eco_round${round}_figures.txt
   estimate=$(figure "$figures" estimate_setup_wns_ss)
@@ -93,6 +118,8 @@ for (( round = 1; round <= rounds; round++ )); do
   inputs=$(figure "$figures" extracted_inputs_ss)
   inputs_start=$(figure "$figures" start_inputs_ss)
   margin=$(figure "$figures" inputs_margin)
+  slew=$(figure "$figures" extracted_slew_pins_ss)
+  start_slew=${kept_slew:-$(figure "$figures" start_slew_pins_ss)}
 
   # The round's goal: setup met at SS and the paths into the partition pins at their margin
   # The goal figure is the lower of the SS setup slack and the partition pins' slack less the
@@ -101,28 +128,40 @@ for (( round = 1; round <= rounds; round++ )); do
   start_goal=${kept_goal:-$(awk -v w="$start" -v i="$inputs_start" -v m="$margin" 'BEGIN { g = i - m; printf "%.1f", w < g ? w : g }')}
 
   # Keep a round that gains, and stop on a small gain, a met target or a wrong estimate
+  # The pins over the slew limit at SS count too (design review L23): a round is kept when it
+  # gains setup with no more slew pins, or has fewer slew pins with setup no worse (or met).
   gain=$(awk -v a="$goal" -v b="$start_goal" 'BEGIN { printf "%.1f", a - b }')
   error=$(awk -v a="$estimate" -v b="$extracted" 'BEGIN { d = a - b; printf "%.1f", d < 0 ? -d : d }')
+  setup_better=$(awk -v g="$gain" 'BEGIN { print (g > 0) ? 1 : 0 }')
+  setup_kept=$(awk -v g="$gain" -v a="$goal" 'BEGIN { print (g >= 0 || a >= 0) ? 1 : 0 }')
   # A round that leaves more router markers than the routing stage is not kept, whatever it gains
   if (( markers > route_markers )); then
     verdict="no, $markers router markers against the routing stage's $route_markers"
-  elif awk -v g="$gain" 'BEGIN { exit !(g > 0) }'; then
+  elif (( (setup_better && slew <= start_slew) || (slew < start_slew && setup_kept) )); then
     kept=$round
     kept_wns=$extracted
     kept_goal=$goal
+    kept_slew=$slew
     odb=$out/eco_round${round}.odb
     spef=$out/eco_round${round}.spef
     drc=$out/eco_round${round}_drc.rpt
     verdict=yes
+  elif (( slew > start_slew )); then
+    verdict="no, $slew slew pins against $start_slew"
   else
     verdict="no, it lost ${gain#-} ps"
   fi
-  printf '%-6s %-9s %-12s %-13s %-17s %-10s %-8s %s\n' "$round" "$start" "$estimate" "$extracted" "$tns" "$inputs" "$markers" "$verdict" >> "$summary"
-  echo "eco: round $round estimated $estimate ps and extracted $extracted ps at SS, $inputs ps into the partition pins against a margin of $margin ps (goal gain $gain ps, estimate off by $error ps)"
+  printf '%-6s %-9s %-12s %-13s %-17s %-10s %-8s %-10s %s\n' "$round" "$start" "$estimate" "$extracted" "$tns" "$inputs" "$markers" "$slew" "$verdict" >> "$summary"
+  echo "eco: round $round estimated $estimate ps and extracted $extracted ps at SS, $inputs ps into the partition pins against a margin of $margin ps, $slew slew pins at SS against $start_slew (goal gain $gain ps, estimate off by $error ps)"
   if (( markers > route_markers )); then echo "eco: round $round left $markers router markers, stopping"; break; fi
-  if awk -v g="$goal" 'BEGIN { exit !(g >= 0) }'; then echo "eco: setup met at SS and the partition pins' margin met"; break; fi
+  if [[ $verdict != yes ]]; then echo "eco: round $round was not kept, stopping"; break; fi
+  if awk -v g="$goal" 'BEGIN { exit !(g >= 0) }' && (( slew == 0 )); then
+    echo "eco: setup met at SS, the partition pins' margin met and no slew pin over the limit"; break
+  fi
   if awk -v e="$error" 'BEGIN { exit !(e > 15) }'; then echo "eco: the estimate is $error ps off the extraction, stopping"; break; fi
-  if awk -v g="$gain" 'BEGIN { exit !(g < 5) }'; then echo "eco: the round gained under 5 ps, stopping"; break; fi
+  if awk -v g="$gain" 'BEGIN { exit !(g < 5) }' && (( slew >= start_slew )); then
+    echo "eco: the round gained under 5 ps and no slew pin, stopping"; break
+  fi
 done
 
 # Hand on the kept round

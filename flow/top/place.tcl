@@ -103,7 +103,7 @@ foreach bterm $slot_ports {
   }
 }
 if {[llength $slot_registers] < 368} {
-  error "place: found [llength $slot_registers] registers behind the disp_entry, disp_valid and disp_cluster ports, expected 392"
+  error "place: found [llength $slot_registers] registers behind the disp_entry, disp_valid and disp_cluster ports, at least 368 expected (the design has 384)"
 }
 set slot_index 0
 foreach entry [lsort -real -index 0 $slot_registers] {
