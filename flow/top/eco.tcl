@@ -555,17 +555,20 @@ proc iterm_xy {iterm} {
 }
 set slew_sized [slew_pins]
 set repeater_nets {}
+set repeater_db_nets {}
 dict for {pin slew} $slew_sized {
-  set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  if {$net eq "" || $net eq "NULL"} { error "eco: no database net at the slew pin $pin" }
+  set name [$net getName]
   set worst [expr {[dict exists $repeater_nets $name] ? max([dict get $repeater_nets $name], $slew) : $slew}]
   dict set repeater_nets $name $worst
+  dict set repeater_db_nets $name $net
 }
 set repeaters 0
 set repeater_index 0
 while {[$block findInst eco_rep_${round}_$repeater_index] ne "NULL"} { incr repeater_index }
 dict for {name slew} $repeater_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco: no database net $name for a repeater" }
+  set net [dict get $repeater_db_nets $name]
   if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
     puts "eco: slew on $name, a clock net or a net on a port, no repeater"
     continue
