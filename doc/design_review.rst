@@ -617,8 +617,15 @@ T17's ECO round.
        repair phase only resizes drivers for slew, so such a wire keeps its
        miss: T24 ended with 7 such pins, and T25's second round with 7.
      - High
-     - Open. A repeater on these wires would mend them, but it must be
-       placed by the wire's routed length or slew: on T25's second round,
-       ``repair_design`` held to the 6 slew nets inserted 1 buffer, since
-       its own estimate of those wires passes (R22).
-     - T25's ECO log (R22).
+     - Fixed in the ECO's repair phase (commit 4ae0b7f): every signal net
+       still over the limit after driver sizing gets 1 to 3 repeaters,
+       placed on the line from the driver to its far loads at the nearest
+       points outside every block and halo. ``repair_design`` could not
+       serve: held to T25's 6 slew nets, it inserted 1 buffer, since its
+       own estimate of those wires passes (R22). The ECO rounds now count
+       slew pins in their goal. In T26's second round the step set 9
+       repeaters, and the round extracted 3 slew pins, none on those wires
+       (T25: 7); one repeater's net left a spacing marker at a PC macro's
+       edge, which the round's clean-up cleared.
+     - T25's ECO log (R22); T26's ECO log and a probe of the repeater step
+       on the partition's clock-tree database (R23).

@@ -766,6 +766,29 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 44
      - 1 after routing, 1 after the second round
      -
+   * - R17
+     - rob_cluster
+     - R17 built again from an empty folder on a new machine, from 11:07
+       at 2137dc1 and in the release run at 4ae0b7f from 11:39; every
+       figure as before, ``SIGNOFF PASS`` (R23)
+     - +5.7 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off)
+     -
+     - 0
+     -
+   * - T26
+     - rob_top
+     - T25's inputs to the routing stage, with slew repeaters in the ECO
+       (4ae0b7f, 25a81fb), in the release run at 4ae0b7f from 11:39;
+       routed at 14:17, ECO round 2 kept at 15:48 (R23)
+     - -237.4 routed, -18.8 after the swap round, -6.5 after the second
+       round
+     - -26,912.2 routed, -11.1 after the second round
+     - -14.1 (FF, routed), +8.0 (FF, second round)
+     - 44
+     - 1 after routing, 1 after the second round
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -797,7 +820,8 @@ T22 and T23, the release run at c75baff and the fixed outline),
 ECO's buffer bypass and register swaps, partition R17, top T24 and the
 release run at 4564532), ``r22_slot_registers.rst`` (the slot registers
 under their ports, the ECO's swap round and hold, top T25 and the release
-run at f25b2a6), ``history.rst`` (the README's account
+run at f25b2a6), ``r23_repeaters.rst`` (slew repeaters in the top ECO, R17
+built again, top T26 and the release run at 4ae0b7f), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
