@@ -490,7 +490,9 @@ T17's ECO round.
        bands, or the bands off the pin edges, would remove it. Since R17 the
        partition's dispatch and control pins keep out of the two bands
        beside its bank stack, but its head pins still lie under the south
-       band, and T24's routing stage left 1 marker there (R21).
+       band, and T24's routing stage left 1 marker there (R21). In T26's
+       second and third ECO rounds ``_02469_`` kept a short into the M6
+       band obstruction at (88.7, 124.4) um through two clean-ups (R23).
      - The routing stage's and the ECO rounds' marker reports (R18).
    * - L16
      - Flat timing read hold at FF as -0.1 ps (func) and -0.2 ps (shift) on

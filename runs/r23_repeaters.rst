@@ -128,11 +128,20 @@ Repair phase: estimate SS setup 0.0 ps, FF hold +10.0 ps, 0 slew pins, 29
 cells added, 2 resized, 66 nets routed again; the paths into the partition
 pins stayed at 92.6 ps, where sizing changed 3 cells.
 
+Its first detailed route (2,427 s) left 2 markers: ``_02469_`` again, the
+short into the M6 band obstruction at (88.7, 124.4) um that was round 2's
+one marker, and ``net11536``, whose driver the round had resized from BUFx3
+to BUFx5, shorted at ``u_pc_bank5``'s M4 edge at (121.9, 124.9) um. The
+first clean-up put that driver back and routed the 3 nets again; the
+second route was running when this record was written. ``_02469_`` has
+kept its marker through two clean-ups, on a via whose M6 pad falls in a
+blocked band, the cause of design review L15.
+
 State at the end of this round
 ------------------------------
 
 The release run at 4ae0b7f was in the third ECO round of T26 when this
-record was written (16:05); from 12:28 its checkout stood at 25a81fb,
+record was written (16:45); from 12:28 its checkout stood at 25a81fb,
 which changes only the repeater step's net lookup, before the ECO stage
 read it. Rounds 1 and 2 have their keys in the build folder, so a run of
 the ECO stage with the same inputs starts at round 3. The top's final
