@@ -134,10 +134,11 @@ beyond every entry accepted up to cycle t-1, counting a group accepted in
 cycle t as four entries in every cluster. A retired entry's room counts from
 the cycle in which it appears on ``ret_valid``. An entry that a flush in
 cycle f clears counts from cycle f+6, and one that an exception reported in
-cycle e clears from cycle e+3. A group that ``disp_ready``
-admits therefore always fits. It is low while ``rst_n`` or the internal reset is asserted, while
-a flush or an exception is being processed (see `Flush`_ and `Exceptions`_)
-and while a memory BIST runs.
+cycle e clears from cycle e+3, except the entries of the group accepted in
+cycle f, or in cycle e-3, which count from cycle f+5 or e+2. A group that
+``disp_ready`` admits therefore always fits. It is low while ``rst_n`` or the
+internal reset is asserted, while a flush or an exception is being processed
+(see `Flush`_ and `Exceptions`_) and while a memory BIST runs.
 
 Each cluster keeps its entries in a circular queue of ENTRIES entries (96 in
 this design). The entries of a group that go to one cluster take consecutive
