@@ -194,10 +194,104 @@ proc nets_of {insts names} {
 }
 
 # Tear up the named nets and route them globally again; returns the number torn up
+# In a session that reads a routed database, the incremental global router knows no net of the
+# design, so it routes only nets created inside its session: a net whose wire alone was torn up
+# kept its guides, and the detailed router followed them again (probe E16). Each named net is
+# therefore replaced by a new net on the same pins, which takes the old name once it is routed.
 proc reroute_globally {names} {
-  global_route -start_incremental
+  set block [ord::get_db_block]
   set torn [tear_up $names]
+  global_route -start_incremental
+  set renewed {}
+  foreach name $names {
+    set net [find_marked_net $name]
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}_eco_reroute"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    lappend renewed $fresh $name
+  }
   global_route -end_incremental -allow_congestion
+  foreach {fresh name} $renewed {
+    if {![$fresh rename $name]} { error "eco: the rerouted net [$fresh getName] cannot take the name $name" }
+  }
+  return $torn
+}
+
+# Nets at markers on M6 inside the reserved M6 bands, the block's M6 obstructions
+proc band_marker_nets {file} {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend bands [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+                        [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set number {(-?[0-9.]+)}
+  foreach violation [regexp -all -inline -indices -line {^\s*violation type:.*$} $text] {
+    set start [expr {[lindex $violation 1] + 1}]
+    set next [string first "violation type:" $text $start]
+    set body [string range $text $start [expr {$next < 0 ? [string length $text] : $next - 1}]]
+    set pattern "bbox\\s*=\\s*\\(\\s*$number\\s*,\\s*$number\\s*\\)\\s*-\\s*\\(\\s*$number\\s*,\\s*$number\\s*\\)\\s*on Layer\\s+(\\S+)"
+    if {![regexp $pattern $body -> x1 y1 x2 y2 layer]} {
+      error "eco: a marker in $file without a box: [string trim $body]"
+    }
+    if {$layer ne "M6"} continue
+    set inside 0
+    foreach band $bands {
+      lassign $band bx1 by1 bx2 by2
+      if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { set inside 1 }
+    }
+    if {!$inside || ![regexp {srcs:\s*([^\n]*)} $body -> sources]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  return $names
+}
+
+# Route the named nets globally again below M6; returns the number torn up
+# The global router puts vias through a layer that has no capacity, since it models no via
+# resource, so a guide may climb from M5 to M7 inside a reserved M6 band. The via's M6 pad then
+# shorts into the band, and the detailed router keeps it there: in T26 the short on _02469_
+# stood through two clean-ups, which tore the net up and routed it again on its old guides. A
+# net with a port above M5 keeps the full range.
+proc reroute_below_bands {names} {
+  set low {}
+  set full {}
+  foreach name $names {
+    set net [find_marked_net $name]
+    set high 0
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { set high [expr {max($high, [[$box getTechLayer] getRoutingLevel])}] }
+      }
+    }
+    if {$high <= 5} { lappend low $name } else { lappend full $name }
+  }
+  set torn 0
+  if {[llength $full]} { set torn [reroute_globally $full] }
+  if {[llength $low]} {
+    set_routing_layers -signal M2-M5 -clock M4-M5
+    incr torn [reroute_globally $low]
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    puts "eco: [llength $low] nets at markers in the M6 bands routed globally on M2 to M5: $low"
+  }
   return $torn
 }
 # cleanup-procs-end
@@ -760,6 +854,13 @@ global_connect
 global_route -end_incremental -allow_congestion
 step_done "global_route -end_incremental"
 
+# Keep the input's nets at M6 band markers below M6
+set band_nets [band_marker_nets $in_drc]
+if {[llength $band_nets]} {
+  reroute_below_bands $band_nets
+  step_done "global_route below the M6 bands"
+}
+
 write_db $groute_file
 save_state {route_markers start start_hold_ff repaired inputs_start inputs_estimate before_cells added removed resized swapped moved share
             unwired slew_start slew_before slew_after slew_resized repeaters}
@@ -813,14 +914,15 @@ if {$phase eq "route"} {
 }
 
 # ---------------------------------------------------------------- cleanup
-# Clean up new markers
-# A marker above the routing stage's count is the ECO's own: in T17 one of two such markers
-# became a short at sign-off. Its net (net12493) had a load resized from INVx1 to INVx2, and
-# tearing up the net alone twice left the same 2 markers (probe E12). So the first clean-up puts
-# the cells on the marked nets whose footprint the repair changed back to their routing-stage
-# master, where that is no wider, and the second tears up the marked nets alone. Each tears up
-# the nets and routes them globally again, and the next route phase runs the detailed router. A
-# round that still leaves more markers than the routing stage is not kept (eco_rounds.sh).
+# Clean up the route's markers
+# In T17 a marker on net12493, whose load had been resized from INVx1 to INVx2, became a short
+# at sign-off, and tearing up the net alone twice left the same 2 markers (probe E12). So the
+# first clean-up puts the cells on the marked nets whose footprint the repair changed back to
+# their routing-stage master, where that is no wider, and tears up the marked nets, which the
+# detailed router then routes again from their guides. The second routes the marked nets
+# globally again. Nets at markers in the M6 bands are routed globally again below M6 in both.
+# The next route phase runs the detailed router. A round that still leaves more markers than the
+# routing stage is not kept (eco_rounds.sh).
 
 # Status 4: no marked net had a wire to tear up.
 if {$phase eq "cleanup"} {
@@ -830,9 +932,12 @@ if {$phase eq "cleanup"} {
   set reverted {}
   if {$cleanup == 1} { set reverted [revert_resized $names] }
   set names [nets_of $reverted $names]
+  set band_nets [band_marker_nets $drc_file]
   file rename -force $drc_file ${prefix}_drc_before_cleanup$cleanup.rpt
-  set torn [reroute_globally $names]
-  puts "eco: clean-up $cleanup: $markers markers, [llength $reverted] cells back to their routing-stage master, $torn of [llength $names] nets torn up and routed again: $names"
+  set other [lmap name $names { if {$name in $band_nets} continue; set name }]
+  if {$cleanup == 1} { set torn [tear_up $other] } else { set torn [reroute_globally $other] }
+  incr torn [reroute_below_bands $band_nets]
+  puts "eco: clean-up $cleanup: $markers markers, [llength $reverted] cells back to their routing-stage master, $torn of [llength $names] nets torn up and routed again: $names, [llength $band_nets] of them at markers in the M6 bands"
   if {!$torn} { exit 4 }
   write_db $groute_file
   step_done "clean-up $cleanup"

@@ -22,8 +22,10 @@ figure() {
 # by threshold swaps alone, which leave every wire in place, so it has no route phase. Later
 # rounds resize, buffer and route. A route phase that stops on a pin without an access point
 # (status 3) has torn up that pin's net, and the next route phase starts again. A round has at
-# most max_attempts route phases, and at most two clean-ups of new markers, each followed by a
-# route phase. A route that leaves more than ten times the routing stage's markers and 100 more
+# most max_attempts route phases, and at most two clean-ups of the markers that a route leaves,
+# each followed by a route phase. A clean-up runs on any marker, not only on markers above the
+# routing stage's count, because sign-off takes none: T26's second round kept a short that it
+# never cleaned up, since it left as many markers as the routing stage. A route that leaves more than ten times the routing stage's markers and 100 more
 # gets no clean-up, and the round ends there: T19's first routed round left 3,281 markers, and
 # a global reroute of the 1,859 nets that they named, followed by thirty router passes, left
 # 3,281.
@@ -51,7 +53,7 @@ run_round() {
       echo "eco: round $round, $markers router markers against the routing stage's $route_markers, no clean-up" >&2
       return 1
     fi
-    if (( markers > route_markers && cleanup < 2 )); then
+    if (( markers > 0 && cleanup < 2 )); then
       cleanup=$(( cleanup + 1 ))
       status=0
       env "${phase_env[@]}" PHASE=cleanup CLEANUP=$cleanup "$@" || status=$?
