@@ -483,17 +483,20 @@ T17's ECO round.
        M6 band through vias whose M6 pads fall in the band.
      - High
      - The ECO's routed rounds tear up the nets at the input's markers and
-       route them again (commit f24cfd6): in the release run round 2 left
-       none. The cause stands in the floorplan: a later route of the top
-       may meet it again, and only an ECO round that converges clears it.
-       Keeping the partition's pins and the macros' pin edges clear of the
-       bands, or the bands off the pin edges, would remove it. Since R17 the
-       partition's dispatch and control pins keep out of the two bands
-       beside its bank stack, but its head pins still lie under the south
-       band, and T24's routing stage left 1 marker there (R21). In T26's
-       second and third ECO rounds ``_02469_`` kept a short into the M6
-       band obstruction at (88.7, 124.4) um through two clean-ups (R23).
-     - The routing stage's and the ECO rounds' marker reports (R18).
+       route them again (commit f24cfd6), and since commit 905e989 each
+       round cleans up any marker that its route leaves. A net at a marker
+       on M6 inside a band is routed globally again on M2 to M5, because
+       the global router puts vias through the blocked M6 (``_02469_``'s
+       guides on the routed top reach M7). The earlier clean-ups never changed
+       a guide: in a session that reads a routed database the incremental
+       global router knows no net and routes only nets made in that
+       session, so a torn-up net was routed again on its old guides (probe
+       E16). A rerouted net is now replaced by a new net on the same pins.
+       The cause stands in the floorplan: the partition's head pins still
+       lie under the south band, and keeping pins and macro pin edges clear
+       of the bands would remove it.
+     - The routing stage's and the ECO rounds' marker reports (R18);
+       probe E16 on the routed partition and the routing-stage top (R24).
    * - L16
      - Flat timing read hold at FF as -0.1 ps (func) and -0.2 ps (shift) on
        the top's input ``disp_entry[25]`` into ``slot_entry[25]_reg``,

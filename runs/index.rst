@@ -789,6 +789,41 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - 44
      - 1 after routing, 1 after the second round
      -
+   * - E16
+     - rob_cluster, rob_top
+     - The ECO's clean-up procedures on the rebuilt partition's routed
+       database and on T27's routing-stage database: a torn-up net kept its
+       guides, a new net on the same pins was routed, on M2 to M5 when held
+       there (R24)
+     -
+     -
+     -
+     -
+     - 0 after 10 router passes (partition)
+     -
+   * - R17
+     - rob_cluster
+     - R17 built again from an empty folder on a new machine, in the
+       release run at 312d355 from 17:10 to 17:42; every figure as before,
+       ``SIGNOFF PASS`` (R24)
+     - +5.7 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off)
+     -
+     - 0
+     -
+   * - T27
+     - rob_top
+     - T26's inputs to the ECO stage, whose clean-up routes nets at M6 band
+       markers again below M6 (905e989), in the release run from 17:44;
+       routed at 19:54, ECO round 2 kept at 21:25 with no marker (R24)
+     - -237.4 routed, -18.8 after the swap round, -6.5 after the second
+       round
+     - -26,912.2 routed, -11.1 after the second round
+     - -14.1 (FF, routed), +8.0 (FF, second round)
+     - 44
+     - 1 after routing, 0 after the second round
+     -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -821,7 +856,9 @@ ECO's buffer bypass and register swaps, partition R17, top T24 and the
 release run at 4564532), ``r22_slot_registers.rst`` (the slot registers
 under their ports, the ECO's swap round and hold, top T25 and the release
 run at f25b2a6), ``r23_repeaters.rst`` (slew repeaters in the top ECO, R17
-built again, top T26 and the release run at 4ae0b7f), ``history.rst`` (the README's account
+built again, top T26 and the release run at 4ae0b7f),
+``r24_band_cleanup.rst`` (the ECO clean-up at the M6 bands, R17 built
+again and top T27), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 

@@ -1,0 +1,155 @@
+R24: the ECO clean-up at the M6 bands, partition R17 rebuilt, top T27
+=====================================================================
+
+Times are UTC, on 2026-12-27 from 17:09. The build folder of R23 was not on
+the machine, so every stage ran again from an empty folder. This round finds
+why ``_02469_`` kept its short into an M6 band through T26's clean-ups
+(design review L15), mends the ECO's clean-up, and lays out both levels
+again in one release run.
+
+Why the clean-ups left the short
+--------------------------------
+
+Probe E16 ran the clean-up's procedures on a copy of the rebuilt partition's
+routed database (scripts under ``/var/cache``, not committed). It tore up
+two nets with M6 wires and opened and closed an incremental global route,
+as ``reroute_globally`` did:
+
+* The nets' guides came out unchanged, and the router logged
+  ``rerouting 0 nets`` with a demand of 0 on every layer. In a session that
+  reads a routed database the incremental global router knows no net, so
+  a net whose wire alone is torn up keeps its old guides and the detailed
+  router follows them again. Every clean-up since the stage's first
+  routed rounds did that.
+* Disconnecting and connecting a pin of each net inside the incremental
+  session changed nothing either. Replacing each net by a new net on the
+  same pins did: the router routed the new nets, and with the signal
+  layers held to M2 to M5 their guides reached no layer above M5.
+* On the routed top (T27's routing stage), ``_02469_``'s guides reached
+  M7. The global router models no via resource, so a guide may climb from
+  M5 to M7 through the blocked M6 inside a band, and the via's M6 pad then
+  shorts into the band. Routed again below M6, the net's guides held to M5.
+
+The change
+----------
+
+Commit 905e989:
+
+* ``flow/top/eco.tcl``: ``reroute_globally`` replaces each named net by a
+  new net on the same pins and gives it back its name once it is routed.
+  ``band_marker_nets`` reads the nets at markers on M6 inside the block's M6
+  obstructions, and stops on a marker without a box (seen failing on a
+  report with a malformed ``bbox`` line). Those nets are routed globally
+  again on M2 to M5 (``reroute_below_bands``), in both clean-ups and, for
+  the input's markers, in the repair phase. The first clean-up still tears
+  the other marked nets up onto their guides, and the second now routes
+  them globally again.
+* ``flow/top/eco_rounds.sh``: a round cleans up any marker that its route
+  leaves, not only markers above the routing stage's count. T26's second
+  round left as many markers as the routing stage, 1, and was kept with
+  the short.
+
+Interface note
+--------------
+
+Commit 220bbc0 corrects the Dispatch section of ``doc/interface.rst``. It
+said that an entry which a flush in cycle f clears counts from cycle f+6
+and one cleared by an exception reported in cycle e from e+3. The group
+accepted in cycle f, or in cycle e-3, is still in the dispatch register
+when the flush is sent, so ``rtl/rob_credit.sv`` drops it before it takes
+any credit, and its room is back one cycle earlier: in a fill of 92 entries
+in two clusters, with a group of eight cleared whole, ``disp_ready`` is
+high from f+5 (or e+2). The section now gives that case. No RTL, test or
+layout changed.
+
+Partition R17 again
+-------------------
+
+The release run ``make signoff THREADS=8 TOP_THREADS=8
+SIGNOFF_ARGS=--record`` from a clean checkout at 312d355 began at 17:10; its
+checkout moved to 905e989 at 18:11, before the top's ECO stage read
+``flow/top``. The partition's stages ran from 17:10 to 17:42, and its
+routing stage, ECO and views came out as R23's.
+
+Top T27
+-------
+
+T27 runs the top from its synthesis in the same release run, with T26's
+inputs up to the ECO stage. Every figure up to the ECO's second round came
+out as T26's:
+
+* Global route: 44 overflows, SS setup -502.8 ps.
+* Routing stage: 7,261 s (T26: 8,965 s on the machine before), 1 marker, a
+  short of ``u_pc_bank1.rdata[48]`` at that macro's M4 edge; SS setup
+  -237.4 ps (TNS -26,912.2 ps), FF hold -14.1 ps.
+* ECO round 1, threshold swaps: SS setup -18.8 ps, 99 slew pins. Kept.
+* ECO round 2, repair phase: 9 repeaters, 90 cells added, 39 resized, 282
+  nets changed; estimate SS 0.0 ps, FF hold +8.0 ps.
+
+ECO round 2 of T27
+------------------
+
+The first detailed route (3,256 s) left the same 2 markers as T26's:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: obstruction:  net:_02469_
+   	bbox = (88.6930, 124.3520) - (88.7620, 124.3840) on Layer M6
+   violation type: Metal Spacing
+   	srcs: inst:u_pc_bank5.u_ram net:eco_rep_2_8_net
+   	bbox = (121.9300, 125.2800) - (121.9570, 125.3040) on Layer M4
+
+The first clean-up put ``slot_entry[68]_reg`` back to SDFHx1, tore up the 5
+other nets at the markers and routed ``_02469_`` globally again on M2 to
+M5. The second detailed route (1,626 s) left no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 2
+     - T26
+     - T27
+   * - Markers after the first route
+     - 2
+     - 2
+   * - Markers after the clean-up
+     - 1 (``_02469_``)
+     - 0
+   * - SS setup extracted (ps)
+     - -6.5
+     - -6.5
+   * - SS setup TNS (ps)
+     - -11.1
+     - -11.1
+   * - FF hold (ps)
+     - +8.0
+     - +8.0
+   * - Slew pins at SS
+     - 3
+     - 3
+   * - Paths into the partition pins (ps, margin 100)
+     - 92.6
+     - 92.6
+
+ECO round 3 of T27
+------------------
+
+Repair phase: estimate SS setup 0.0 ps, FF hold +10.0 ps, 0 slew pins, 29
+cells added, 2 resized, 65 nets routed again, as in T26; the paths into the
+partition pins stayed at 92.6 ps. Its first detailed route (2,475 s) left 2
+markers, both on ``net11536``, whose driver (``place11536``) the round had
+resized from BUFx3 to BUFx5 for slew, at the M4 edges of ``u_pc_bank5`` and
+``u_pc_bank6``. The first clean-up put the driver back and tore up the 2
+nets on it. No marker lay in an M6 band.
+
+State at the end of this round
+------------------------------
+
+The release run was in the third ECO round of T27, in its second detailed
+route, when this record was written (22:40). Rounds 1 and 2 have their keys
+in the build folder. The top's final stage, its sign-off, flat timing, the
+power check, the netlist simulations and the hand-off views of T27 had not
+run. The band clean-up has run on one real marker, ``_02469_``, and cleared
+it; the second clean-up's global reroute of other nets has not yet run on a
+real marker.
