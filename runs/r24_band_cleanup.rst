@@ -141,15 +141,30 @@ partition pins stayed at 92.6 ps. Its first detailed route (2,475 s) left 2
 markers, both on ``net11536``, whose driver (``place11536``) the round had
 resized from BUFx3 to BUFx5 for slew, at the M4 edges of ``u_pc_bank5`` and
 ``u_pc_bank6``. The first clean-up put the driver back and tore up the 2
-nets on it. No marker lay in an M6 band.
+nets on it. The second route (2,067 s) left the same 2 markers on
+``net11536``, one of them 0.58 um further north, and the second clean-up
+routed the net globally again (25 s). No marker of this round is on M6,
+but both lie at y 119.4 to 129.8 um, the rows of an M6 band, where the
+wires that pass the PC macros east to west have M2 and M4 alone.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:net11536 inst:u_pc_bank6.u_ram
+   	bbox = (132.0830, 125.6640) - (132.1300, 125.6880) on Layer M4
+   violation type: Short
+   	srcs: net:net11536 inst:u_pc_bank5.u_ram
+   	bbox = (121.9090, 124.8960) - (121.9300, 124.9200) on Layer M4
 
 State at the end of this round
 ------------------------------
 
-The release run was in the third ECO round of T27, in its second detailed
-route, when this record was written (22:40). Rounds 1 and 2 have their keys
-in the build folder. The top's final stage, its sign-off, flat timing, the
-power check, the netlist simulations and the hand-off views of T27 had not
-run. The band clean-up has run on one real marker, ``_02469_``, and cleared
-it; the second clean-up's global reroute of other nets has not yet run on a
-real marker.
+The release run was in the third ECO round of T27, in its third detailed
+route, when this record was written (22:50). A round that ends with more
+markers than the routing stage's 1 is not kept, and the stage then hands on
+round 2 (-6.5 ps at SS, 3 slew pins). Rounds 1 and 2 have their keys in the
+build folder. The top's final stage, its sign-off, flat timing, the power
+check, the netlist simulations and the hand-off views of T27 had not run.
+The band clean-up has run on one real marker, ``_02469_``, and cleared it.
+The second clean-up's global reroute ran on ``net11536``; its route had not
+ended.
