@@ -45,12 +45,22 @@ eco-top: route-top
 	  --out $(TOP_RUN_DIR)/eco.odb $(TOP_RUN_DIR)/eco.spef $(TOP_RUN_DIR)/eco_report.txt \
 	  -- $(TOP_BACKEND_ENV) flow/top/eco_rounds.sh $(TOP_ECO_ROUNDS) -- $(TOP_OPENROAD) flow/top/eco.tcl
 
-final-top: eco-top
+# Clock ECO on the timing ECO's database: clock nets that the router detoured routed again, then
+# hold restored (clock_eco.tcl); its result is kept only when it is no worse (clock_eco.sh)
+clock-eco-top: eco-top
+	@$(TOP_STAGE) clock-eco-top $(TOP_RUN_DIR)/clock_eco.stamp \
+	  --in flow/top/clock_eco.tcl flow/top/clock_eco.sh flow/top/eco.tcl $(TOP_BACKEND_VIEWS) \
+	       $(TOP_RUN_DIR)/eco.odb $(TOP_RUN_DIR)/eco.spef \
+	  --out $(TOP_RUN_DIR)/clock_eco.odb $(TOP_RUN_DIR)/clock_eco.spef $(TOP_RUN_DIR)/clock_eco_report.txt \
+	  -- $(TOP_BACKEND_ENV) IN_ODB=$(TOP_RUN_DIR)/eco.odb IN_SPEF=$(TOP_RUN_DIR)/eco.spef \
+	     flow/top/clock_eco.sh $(TOP_OPENROAD) flow/top/clock_eco.tcl
+
+final-top: clock-eco-top
 	@$(TOP_STAGE) final-top $(TOP_RUN_DIR)/final.stamp \
-	  --in flow/top/final.tcl flow/common/gds.py flow/common/checks.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/eco.odb $(CLUSTER_GDS) \
+	  --in flow/top/final.tcl flow/common/gds.py flow/common/checks.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/clock_eco.odb $(CLUSTER_GDS) \
 	  --out $(TOP_RUN_DIR)/final.odb $(TOP_RUN_DIR)/final.def $(TOP_RUN_DIR)/final.v $(TOP_RUN_DIR)/final.gds \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/final.tcl
 
 top: final-top
 
-.PHONY: cts-top hold-test-top route-top eco-top final-top top
+.PHONY: cts-top hold-test-top route-top eco-top clock-eco-top final-top top

@@ -816,13 +816,26 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      - rob_top
      - T26's inputs to the ECO stage, whose clean-up routes nets at M6 band
        markers again below M6 (905e989), in the release run from 17:44;
-       routed at 19:54, ECO round 2 kept at 21:25 with no marker (R24)
-     - -237.4 routed, -18.8 after the swap round, -6.5 after the second
-       round
-     - -26,912.2 routed, -11.1 after the second round
-     - -14.1 (FF, routed), +8.0 (FF, second round)
+       routed at 19:54, ECO round 4 kept at 23:43; sign-off FAIL on hold
+       at FF and the port registers' clock skew (R24)
+     - -237.4 routed, -18.8 after the swap round, +0.1 after the fourth
+       round and at sign-off
+     - -26,912.2 routed, 0.0 after the fourth round
+     - -14.1 (FF, routed), +11.3 (FF, fourth round), -8.9 (sign-off, FF,
+       func), -20.7 (sign-off, FF, shift)
      - 44
-     - 1 after routing, 0 after the second round
+     - 1 after routing, 0 after the fourth round and at sign-off
+     - 4,790.5 (sign-off)
+   * - E17
+     - rob_top
+     - T27's final database with sign-off's parasitics: the late port
+       registers all lie behind one detoured level-2 clock net, and the ECO
+       reads the SDC before the SPEF (R24)
+     -
+     -
+     - -8.9 (FF, SPEF read before the SDC)
+     -
+     -
      -
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``

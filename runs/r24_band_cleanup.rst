@@ -156,15 +156,72 @@ wires that pass the PC macros east to west have M2 and M4 alone.
    	srcs: net:net11536 inst:u_pc_bank5.u_ram
    	bbox = (121.9090, 124.8960) - (121.9300, 124.9200) on Layer M4
 
-State at the end of this round
-------------------------------
+The end of T27's ECO, its final stage and its sign-off
+------------------------------------------------------
 
-The release run was in the third ECO round of T27, in its third detailed
-route, when this record was written (22:50). A round that ends with more
-markers than the routing stage's 1 is not kept, and the stage then hands on
-round 2 (-6.5 ps at SS, 3 slew pins). Rounds 1 and 2 have their keys in the
-build folder. The top's final stage, its sign-off, flat timing, the power
-check, the netlist simulations and the hand-off views of T27 had not run.
-The band clean-up has run on one real marker, ``_02469_``, and cleared it.
-The second clean-up's global reroute ran on ``net11536``; its route had not
-ended.
+These ran after the commit that first wrote this record (0f21eaa), in the
+same release run, and are added here.
+
+* Round 3's third route (1,484 s) left 0 markers. The round extracted at
+  +0.1 ps at SS (TNS 0.0), FF hold +9.3 ps, SS hold +29.0 ps, 0 slew pins
+  and the paths into the partition pins at 99.7 ps; kept at 23:10.
+* Round 4 (23:10 to 23:43) added 50 hold cells and routed 100 nets in one
+  route (1,760 s) with 0 markers: +0.1 ps at SS, FF hold +11.3 ps, SS hold
+  +33.1 ps, 0 slew pins, the partition pins at 100.8 ps against their
+  100 ps margin. The stage stopped with every goal met; the ECO stage took
+  13,722 s and the final stage ended at 23:45.
+* The top's sign-off (00:37) read ``SIGNOFF FAIL rob_top: 26 passed;
+  failed: slack, clocks``. Routing (0 markers), drc, lvs, electrical (0
+  slew pins), gatesim (24 of 24), ir (1.138% on VDD), power (100.8 mW) and
+  the rest passed.
+
+  * slack, 82 of 87 items: setup was met in every mode (+0.1 ps at SS,
+    ``u_commit_map.map[0][260]_reg/D``); hold missed at FF in func, capture
+    and bist by 8.9 ps (``disp_pc[24]`` into ``slot_pc[24]_reg``, 6
+    endpoints), in shift at FF by 20.7 ps (22 endpoints, all inputs into
+    slot and ``flush_boundary`` registers) and in shift at TT by 3.6 ps.
+  * clocks: at every corner 36 of 1,357 port registers took their clock
+    more than 58.8 ps (5% of the period) from the mean, worst
+    ``ret_exc_pc[48]_reg`` at 486.0 ps against a mean of 382.9 ps at SS
+    (+103.1 ps), +93.8 ps at TT and +88.5 ps at FF.
+
+* The checks step (flat timing, the power check, the netlist simulations)
+  was running when the session ended, and the hand-off views were not
+  built. The top's rows of ``runs/signoff.csv`` from that run are not
+  committed, since the run is not a candidate.
+
+Why the hold and skew misses (probe E17)
+----------------------------------------
+
+Probe E17 read T27's final database with sign-off's parasitics and traced
+the clock paths of the late registers (scripts under ``/var/cache``, not
+committed):
+
+* Measured as the SDC measures the mean (every clk register and latch,
+  on T27's ECO database and SPEF), 62 registers took their clock more than
+  58.8 ps after the mean at SS, worst ``scan_lockup_4_5`` at +113.8 ps, and
+  none more than that before it. All 65 registers more than 41.2 ps from
+  the mean at either corner lie behind
+  ``clkbuf_2_2_0_core_clk_regs``, a level-2 buffer of the tree at
+  (128.8, 141.5) um between the PC banks. Its net, five pins with 95.1 um
+  of half perimeter, is routed on 232.7 um: from the buffer south along
+  M5 to y 65.5 um, east on M4 and north again on M5 to the loads east of
+  the PC table (43.1 fF). The routing stage's global route already had
+  that detour in its guides. Its branch to ``clkbuf_4_11_0_core_clk_regs``
+  takes 109.7 ps at FF, against 16 to 22 ps for the tree's other level-2
+  branches, and the 350 registers behind the net, among them the slot and
+  exception-PC registers east of the PC table, take their clock up to
+  103 ps late. The clock tree stage, on its placement estimate, had every
+  register within 30 ps of the mean (411.2 to 456.1 ps, mean 426.2 ps).
+* The hold misses are input paths into those registers: the port delay
+  counts from the register nearest the mean, and the capture clock came
+  123.1 ps later at FF.
+* The ECO read hold at FF at +11.3 ps where sign-off read -8.9 ps, because
+  each of its phases reads the SDC before the SPEF. The SDC then takes the
+  register nearest the mean clock arrival on a tree without parasitics,
+  and that register's real arrival is not the mean. Read with the SPEF
+  first, a two-corner session on T27's database picks
+  ``u_retire.stage_data[177]_reg`` and reads -8.9 ps at FF on
+  ``slot_pc[24]_reg``, as sign-off does.
+
+The repair is in record R25.
