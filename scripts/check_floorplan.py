@@ -312,8 +312,13 @@ def check_layers(report, design, level, folder, top_layer):
 
 
 # Scan chains
+# Between two flops a chain may pass buffers, inverters, delay cells and lockup latches; the trace
+# follows up to THROUGH_STAGES of them. Hold repair puts its cells in series there: in T28, chain 2
+# passes seven hold buffers from slot_pc[450]_reg to ret_exc_pc[48]_reg, where a limit of six
+# stopped the trace on a sound chain. Any other cell ends the trace, and the chain then fails.
 SCAN_INPUT = "SI"
 THROUGH = {("BUF", "A"): "Y", ("INV", "A"): "Y", ("HB", "A"): "Y", ("DLL", "D"): "Q", ("DLH", "D"): "Q"}
+THROUGH_STAGES = 32
 
 
 def through_pin(master, pin):
@@ -354,7 +359,7 @@ def trace_chains(design, count, partition_lengths=None):
             seen.add(net)
             steps = []
             frontier = [net]
-            for _ in range(6):
+            for _ in range(THROUGH_STAGES):
                 following = []
                 for current in frontier:
                     if current in ends:
