@@ -55,12 +55,23 @@ clock-eco-top: eco-top
 	  -- $(TOP_BACKEND_ENV) IN_ODB=$(TOP_RUN_DIR)/eco.odb IN_SPEF=$(TOP_RUN_DIR)/eco.spef \
 	     flow/top/clock_eco.sh $(TOP_OPENROAD) flow/top/clock_eco.tcl
 
-final-top: clock-eco-top
+# Hold in shift at the partitions' input pins, to a margin for flat timing (input_hold.tcl), on the
+# clock ECO's database; its result is kept only when it gains and breaks nothing (input_hold.sh)
+input-hold-top: clock-eco-top
+	@$(TOP_STAGE) input-hold-top $(TOP_RUN_DIR)/input_hold.stamp \
+	  --in flow/top/input_hold.tcl flow/top/input_hold.sh flow/top/clock_eco.tcl flow/top/eco.tcl $(TOP_BACKEND_VIEWS) \
+	       $(TOP_SHIFT_SDC) $(TOP_RUN_DIR)/clock_eco.odb $(TOP_RUN_DIR)/clock_eco.spef \
+	  --out $(TOP_RUN_DIR)/input_hold/input_hold.odb $(TOP_RUN_DIR)/input_hold/input_hold.spef \
+	       $(TOP_RUN_DIR)/input_hold/input_hold_report.txt \
+	  -- $(TOP_BACKEND_ENV) OUT_DIR=$(TOP_RUN_DIR)/input_hold IN_ODB=$(TOP_RUN_DIR)/clock_eco.odb \
+	     IN_SPEF=$(TOP_RUN_DIR)/clock_eco.spef SHIFT_SDC=$(TOP_SHIFT_SDC) flow/top/input_hold.sh $(TOP_OPENROAD)
+
+final-top: input-hold-top
 	@$(TOP_STAGE) final-top $(TOP_RUN_DIR)/final.stamp \
-	  --in flow/top/final.tcl flow/common/gds.py flow/common/checks.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/clock_eco.odb $(CLUSTER_GDS) \
+	  --in flow/top/final.tcl flow/common/gds.py flow/common/checks.tcl $(TOP_BACKEND_VIEWS) $(TOP_RUN_DIR)/input_hold/input_hold.odb $(CLUSTER_GDS) \
 	  --out $(TOP_RUN_DIR)/final.odb $(TOP_RUN_DIR)/final.def $(TOP_RUN_DIR)/final.v $(TOP_RUN_DIR)/final.gds \
 	  -- $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/top/final.tcl
 
 top: final-top
 
-.PHONY: cts-top hold-test-top route-top eco-top clock-eco-top final-top top
+.PHONY: cts-top hold-test-top route-top eco-top clock-eco-top input-hold-top final-top top

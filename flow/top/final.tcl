@@ -5,8 +5,8 @@ source $::env(FLOW_DIR)/common/checks.tcl
 set_thread_count $::env(THREADS)
 set out_dir $::env(OUT_DIR)
 
-puts "final: reading $out_dir/clock_eco.odb"
-read_db $out_dir/clock_eco.odb
+puts "final: reading $out_dir/input_hold/input_hold.odb"
+read_db $out_dir/input_hold/input_hold.odb
 
 # Fill the rows
 # The filler takes the threshold implant of its neighbours, so every flavour is offered.
