@@ -634,3 +634,41 @@ T17's ECO round.
        edge, which the round's clean-up cleared.
      - T25's ECO log (R22); T26's ECO log and a probe of the repeater step
        on the partition's clock-tree database (R23).
+   * - L24
+     - In T27 the routing stage's global router took
+       ``clknet_2_2_0_core_clk_regs``, a level-2 clock net of five pins with
+       95.1 um of half perimeter, round the PC table on 232.7 um of wire.
+       The 350 registers behind it took their clock up to 103 ps after the
+       mean at SS, where the tree stage's placement estimate had them within
+       30 ps, and sign-off failed the port registers' skew (36 of 1,357
+       over 58.8 ps) and hold at FF on the inputs into them (-8.9 ps in
+       func, -20.7 ps in shift). The top ECO had read FF hold at +11.3 ps:
+       each of its phases reads the SDC before the SPEF, so the register
+       nearest the mean, which the port budgets count from, is picked on a
+       tree without parasitics.
+     - High
+     - A clock ECO stage after the timing ECO (commit 32d9bec) reads the
+       SPEF before the SDC, routes again the most detoured net on the clock
+       path of each register more than 41.2 ps (70% of the limit) from the
+       mean, extracts, and repairs setup and hold once when they miss; its
+       result is kept only when it is no worse. Still open: the timing
+       ECO's phases read the SDC first (a change there runs its four rounds
+       again, about four hours), and the routing stage does not keep clock
+       nets from detours; both wait for the top's next layout from its
+       routing stage.
+     - T27's sign-off and probe E17 (R24); T28's clock ECO (R25).
+   * - L25
+     - The top's hold repairs after routing run in func. In shift the port
+       budgets count from tck's mean arrival, and T28's partition input
+       pins had 11.1 ps less hold there than in func; flat timing reads the
+       path through the partition 8.8 ps worse than the partition's Liberty
+       view, on which the top's sign-off times it. T28's sign-off passed
+       with +4.7 ps at FF in shift (``wb0_valid[4]`` into
+       ``u_cluster0/wb_valid[4]``), and flat timing failed there at -4.1 ps
+       on 10 endpoints.
+     - Medium
+     - A stage after the clock ECO (commit f970336) repairs hold in shift at
+       the partition input pins alone to 15 ps at FF, which leaves about
+       6 ps flat, and keeps its result only when it gains and breaks
+       nothing in func.
+     - T28's flat timing (R25); T29 (R25).

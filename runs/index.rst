@@ -837,6 +837,19 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      -
      -
+   * - T28
+     - rob_top
+     - T27's timing ECO database with the clock ECO stage (32d9bec), in the
+       release run from 01:33: ``clknet_2_2_0_core_clk_regs`` routed again,
+       then setup and hold repaired once; ``SIGNOFF PASS`` at 03:21, flat
+       timing hold in shift at FF -4.1 ps (R25)
+     - +0.6 (sign-off, SS)
+     - 0.0
+     - +10.4 (sign-off, FF, func), +4.7 (FF, shift), -4.1 (flat, FF,
+       shift)
+     -
+     - 0
+     - 4,790.8 (sign-off)
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),
@@ -871,7 +884,8 @@ under their ports, the ECO's swap round and hold, top T25 and the release
 run at f25b2a6), ``r23_repeaters.rst`` (slew repeaters in the top ECO, R17
 built again, top T26 and the release run at 4ae0b7f),
 ``r24_band_cleanup.rst`` (the ECO clean-up at the M6 bands, R17 built
-again and top T27), ``history.rst`` (the README's account
+again and top T27), ``r25_clock_eco.rst`` (the top's clock ECO and input
+hold stages, tops T28 and T29), ``history.rst`` (the README's account
 of the runs from R3 and T8 to R14, and its results table at T15).
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes.
 
