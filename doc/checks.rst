@@ -165,61 +165,62 @@ the table and names the scenario that the IR limit must use. Because the
 macro figures and views are typical-only, every power figure here is an
 estimate.
 
-Results on the placed databases
--------------------------------
+Results on release 1.2
+----------------------
 
-The final databases did not exist when the checks were first run, so the
-figures below come from the placed databases of both levels
-(``make checks-export CHECKS_FROM=place``, then each target with
-``CHECKS_FROM=place``, on 2026-12-23). Clocks are ideal and the parasitics
-are estimated from placement, so every timing and power figure is an
-estimate.
+These figures come from release 1.2's run (``make signoff`` from a clean
+checkout at commit 4094b19, the final databases of partition R17 and top T29,
+record ``runs/r25_clock_eco.rst``). Timing is on extracted parasitics with
+propagated clocks. Paths through the register files rest on their typical
+views, so those figures are estimates.
 
-Flat timing (``make checks-flat CHECKS_FROM=place``) is given below as it was
-run then, when a session judged setup at SS and hold at FF alone.
+Flat timing (``make checks-flat``), every session judging setup and hold:
 
-=========  ===================  ==============  ===================  ==============
-Mode       Setup WNS at SS      Loop at SS      Hold WNS at FF       Loop at FF
-=========  ===================  ==============  ===================  ==============
-func       -80.0 ps             -80.0 ps        -3.5 ps              +56.0 ps
-shift      +694.9 ps            (no clk loop)   -3.5 ps              +56.0 ps
-capture    -418.5 ps            -80.0 ps        -3.5 ps              +56.0 ps
-bist       -80.0 ps             -80.0 ps        -3.5 ps              +56.0 ps
-=========  ===================  ==============  ===================  ==============
+=========  ======  ==============  ==============  ==============  ==============
+Mode       Corner  Setup WNS       Retire loop     Hold WNS        Retire loop
+                                   (setup)                         (hold)
+=========  ======  ==============  ==============  ==============  ==============
+func       SS      +0.1 ps         +29.8 ps        +27.4 ps        +44.3 ps
+func       FF      +228.8 ps       +506.9 ps       +7.4 ps         +22.6 ps
+shift      SS      +764.0 ps       +18,853.8 ps    +27.4 ps        +44.3 ps
+shift      FF      +958.5 ps       +19,330.9 ps    +5.4 ps         +22.6 ps
+capture    SS      +0.1 ps         +29.8 ps        +27.4 ps        +44.3 ps
+capture    FF      +228.8 ps       +506.9 ps       +7.4 ps         +22.6 ps
+bist       SS      +0.1 ps         +29.8 ps        +27.4 ps        +44.3 ps
+bist       FF      +228.8 ps       +506.9 ps       +7.4 ps         +22.6 ps
+=========  ======  ==============  ==============  ==============  ==============
 
-The worst loop path at SS starts at ``u_cluster2/head_entry[7]_reg``,
-crosses the merger and ends at ``u_cluster3/head_entry[35]_reg/D`` through
-the retire-count pins. The worst capture path runs from the ``rst_n`` port to
-the ``disp_ready`` port through the synchronizer's bypass. The hold misses at
-FF are input ports (``disp_entry``) into the dispatch register, with ideal
-clocks.
+All eight sessions pass. The worst setup path at SS runs from
+``u_cluster0/head_entry[11]_reg`` through the merger into
+``u_merger.target[1][39]_reg``. In shift the core runs on tck's 20 ns
+period, hence the loop's setup figures there. The hold figure in shift at FF
+is the one that the top's input hold stage raised (design review L25): T28,
+without it, read -4.1 ps there.
 
 Other checks:
 
 ======================  ============================================================
 Check                   Result
 ======================  ============================================================
-SLVT share              0 of 24,655 cells in the partition, 1 of 32,009 at the top
-Floorplan               16 passed, 2 open (scan chains not stitched), placed
-                        partition at 60.0%, 489 of 1,468 M6 tracks (33.3%) in the
-                        bands and no M6 shape in them, channels 10.0 um between
-                        partitions, 9.3 um from the PC table to either side
+SLVT share              568 of 24,950 cells (2.3%) in the partition, 1,326 of
+                        37,180 (3.6%) at the top
+Floorplan               18 passed: partition at 61.4% of its rows, 489 of 1,468 M6
+                        tracks (33.3%) in the bands and no M6 shape in them at
+                        either level, channels 10.0 um between partitions and
+                        20.3 um from the PC table to either side, 2 and 8 scan
+                        chains within 0.1% of each other
 X check                 No unknown control output in 1,269 cycles, 3,200 entries
-                        dispatched and retired in order
+                        dispatched and retired in order, IDCODE ``10b7e001``
 BIST                    All 24 macros: 0000001 with good macros, and exactly the
                         seeded macro's fail bit in each of the 24 runs with a bad
                         cell (``CHECKS_BIST_MASK=ffffff``)
-Power, workload         18.13 mW of logic, 58.13 mW with the macros' 40 mW
-Power, BIST             1.25 mW of logic, 41.25 mW with the macros' 40 mW
+Power, workload         50.68 mW of logic, 90.68 mW with the macros' 40 mW
+Power, BIST             30.07 mW of logic, 70.07 mW with the macros' 40 mW
 ======================  ============================================================
 
-The BIST figure comes from an earlier window, cycles 500 to 600 counted from
-the start of the bench's BIST test. The start level rose about 170 cycles
-into that count, so the window held
-the PC table's engine alone for about 64 cycles and an idle BIST for the
-rest, and the figure understates the BIST's logic power. Which scenario sets
-the IR limit must be decided again from the window above. In these runs the
-workload set it: 1.25 times 58.13 mW is 72.7 mW. The placed
-databases have no clock tree, so neither figure contains the clock
-network's power. That power is the same in both scenarios, so it does not
-change which one is larger.
+The BIST window covered cycles 300 to 400 of its run, inside the span from
+cycle 252 to 448 in which all five engines run (the start level rose at
+cycle 247). The workload sets the IR case: 1.25 times 90.68 mW is
+113.35 mW. Both figures include the clock network's power, and both are
+estimates: the macros count the plan's IR figures, since their views are
+typical only and carry no power tables.

@@ -656,7 +656,8 @@ T17's ECO round.
        again, about four hours), and the routing stage does not keep clock
        nets from detours; both wait for the top's next layout from its
        routing stage.
-     - T27's sign-off and probe E17 (R24); T28's clock ECO (R25).
+     - T27's sign-off and probe E17 (R24); T28's clock ECO and sign-off,
+       T29's sign-off (R25).
    * - L25
      - The top's hold repairs after routing run in func. In shift the port
        budgets count from tck's mean arrival, and T28's partition input
@@ -671,4 +672,5 @@ T17's ECO round.
        the partition input pins alone to 15 ps at FF, which leaves about
        6 ps flat, and keeps its result only when it gains and breaks
        nothing in func.
-     - T28's flat timing (R25); T29 (R25).
+     - T28's flat timing (R25); T29's flat timing, all eight sessions
+       passing (R25).

@@ -6,10 +6,10 @@ holds four copies of the hardened partition ``rob_cluster`` in its corners,
 the PC table of eight register files and the top's own logic in a central
 column, and a pin strip along its north edge. Its signals are routed on M2 to
 M7. M8 and M9 carry only the supply grid, which is fed from bumps on M9, so
-the block has no supply pins. The figures below come from release 1.1, run
-T19 of the top (the routed, ECO'd and finished database) with run R11 of the
-partition, signed off in the release run (``runs/r18_eco_swap.rst``), unless
-a line names another run. The ports and their cycle rules
+the block has no supply pins. The figures below come from release 1.2, run
+T29 of the top (the routed, ECO'd and finished database) with run R17 of the
+partition, both signed off in the release run at commit 4094b19
+(``runs/r25_clock_eco.rst``), unless a line names another run. The ports and their cycle rules
 are in :doc:`interface`, and the test pins and their protocol in
 :doc:`test_protocol`.
 
@@ -210,7 +210,7 @@ Clocks and resets
 BUFx16f root driver stand beside the pin, about 3 um inside the die, and the
 tree feeds the top's flops from there. A BUFx16f tap at the centre of the
 four partition clock pins drives one BUFx16f beside each pin, so the pins
-arrive within 6.9 ps of each other (T19, routed), and each PC macro hangs
+arrive within 7.4 ps of each other (routed), and each PC macro hangs
 on a buffer about one stage ahead of the registers because its inputs need
 50 ps of hold. ``tck`` enters at x = 95.481 um and clocks the TAP. In scan
 shift it also drives the core through the clock mux. The two clocks are
@@ -223,9 +223,9 @@ The release run's sign-off gives these mean arrivals after the clock pin.
 =============================  ==========  ==========  ==========
 Clock                          SS (ps)     TT (ps)     FF (ps)
 =============================  ==========  ==========  ==========
-clk at the top's registers     378.0       282.1       229.2
-tck at the TAP                 118.5       84.4        65.9
-tck through the mux in shift   441.5       324.1       259.8
+clk at the top's registers     378.4       280.6       226.3
+tck at the TAP                 124.0       88.2        68.8
+tck through the mux in shift   444.7       324.0       257.4
 =============================  ==========  ==========  ==========
 
 Every flop in the ``clk`` domain resets synchronously, so ``clk`` must run
@@ -304,8 +304,9 @@ an SDC for each of the four modes (func, shift, capture, bist) at each corner
 manifest of the files. Each SDC is written from a session that holds its
 corner alone, because the port budgets count from the mean clock arrival at
 the port registers, which differs between corners, and the budgets' reference
-register differs too (in release 1.1's func constraints ``slot_entry[283]_reg``
-at SS, ``u_commit_map.map[0][26]_reg`` at TT and ``ret_exc_seq[9]_reg`` at FF).
+register differs too (in release 1.2's func constraints ``slot_pc[263]_reg``
+at SS, ``u_commit_map.map[0][3]_reg`` at TT and
+``u_dispatch.slot_cluster[4]_reg`` at FF).
 
 The Liberty models give each input's setup and hold as a single value. They
 are taken with a BUFx2_ASAP7_75t_R driving every data input, the driver that
@@ -326,8 +327,8 @@ TT      0.70 V     25 C
 FF      0.77 V     0 C
 ======  =========  ============
 
-One set of RC rules serves every corner, and T19's three SPEFs carry the same
-wire capacitance (147.2 pF in sign-off). The SDCs derate cells and nets by 5%
+One set of RC rules serves every corner, and T29's three SPEFs carry the same
+wire capacitance (151.5 pF in sign-off). The SDCs derate cells and nets by 5%
 each way in every mode.
 
 Estimates
@@ -344,45 +345,18 @@ The kit's register files, ``fakeregfile_32x46`` (the partitions' banks) and
   and through them the top's timing with the partitions,
 * the register files' power, which counts 1.5 mW a bank and 2 mW a PC macro
   because the flow removes the views' placeholder power tables, and with it
-  every power figure (the release run's sign-off gives 100.1 mW at TT on the workload) and
+  every power figure (the release run's sign-off gives 100.8 mW at TT on the workload) and
   every IR drop.
 
 Open items
 ----------
 
-Neither level is signed off. In the release run the top reads OPEN with 28
-checks passed and only ``levels`` open, and the partition reads OPEN with 27
-checks passed and only setup open.
+Both levels read ``SIGNOFF PASS`` in release 1.2's run, and
+``signoff/pending`` is empty. Flat timing across both levels passes in all eight mode and corner sessions (:doc:`checks`).
 
-==============  ============================================================  ==========
-Item            Figure                                                        Run
-==============  ============================================================  ==========
-Partition       Setup at SS -36.3 ps in func, capture and bist, 221 of 6,467  R11
-setup           endpoints, every failing path from ``ret_heads`` into the
-                head slots. TT and FF meet setup, every corner meets hold
-Flat timing     Across the hierarchy at SS -46.7 ps from                      T19, R11
-                ``u_dispatch.slot_cluster[0]_reg`` into a partition's
-                dispatch lane register, the retire loop at -14.4 ps, and
-                hold -0.1 ps at FF (-0.2 ps in shift) on ``disp_entry[25]``
-                into ``slot_entry[25]_reg``. Seven of the eight mode and
-                corner runs of ``make checks-flat`` fail
-Levels          The top's sign-off needs the partition's PASS                 T19
-==============  ============================================================  ==========
-
-``signoff/pending`` gave these items with their reasons in release 1.1. The
-flat timing comes from the project's checks (:doc:`checks`).
-
-Since release 1.1 the causes of these items are fixed in the flow and the
-constraints (record ``runs/r19_partition_pins.rst``): the top repairs the
-paths into the partitions' ``ret_heads`` and dispatch pins to a 100 ps
-margin, the ``ret_heads`` budgets follow the measured flat arrival bit by
-bit (865, 850, 875 and 860 ps), and flat timing counts the top's port
-budgets from the top's own reference registers. Partition R17 reads
-``SIGNOFF PASS`` in the release run at commit 4564532 (setup +5.7 ps at SS,
-hold +6.4 ps). Its dispatch and control pins no longer lie in the rows of the
-two M6 bands that cross the bank stack, so the partition's pin map differs
-from release 1.1's. No top built on R17 has been signed off yet: T24 read
-FAIL, and T25, which holds the dispatch slot registers under their ports,
-had not finished its sign-off when this was written (README, Status). So
-the hand-off views of release 1.1 are still the only complete set. Note that their Liberty models were written with no driver on
-any input, so their setup figures are optimistic at every data input.
+The partition's dispatch and control pins no longer lie in the rows of the
+two M6 bands that cross its bank stack (since R17), so its pin map differs
+from release 1.1's. Release 1.1's hand-off views were written with no
+driver on any input, which made their setup figures optimistic at every
+data input; release 1.2's keep the BUFx2_ASAP7_75t_R on every data input
+(above).

@@ -470,19 +470,19 @@ minutes.
 =========================  ==========  ====================================================
 Check                      Run         Result
 =========================  ==========  ====================================================
-``make scan-check``        T19, R11    8 top chains of 1,866 to 1,868 flops with one
+``make scan-check``        T29, R17    8 top chains of 1,866 to 1,868 flops with one
                                        lockup latch each, partition chains of 1,559 and
-                                       1,558, and 91 top flops off the chains, each with
+                                       1,558, and 95 top flops off the chains, each with
                                        its reason
-``make scan-sim``          T19, R11    Shift passed on all 8 chains, 456 flops captured
+``make scan-sim``          T29, R17    Shift passed on all 8 chains, 456 flops captured
                                        as predicted
-``make checks-bist``       T19, R11    ``0000001`` with good macros, and exactly the seeded
+``make checks-bist``       T29, R17    ``0000001`` with good macros, and exactly the seeded
                                        fail bit in each of the 24 runs with a bad cell
-``make checks-xcheck``     T19, R11    IDCODE ``10b7e001``, no unknown control output
-Shift mode in sign-off     T19         Setup +737.9 ps at SS, hold +10.9 ps at FF
-Capture mode in sign-off   T19         Setup +0.3 ps at SS, met at TT and FF, hold
-                                       +10.9 ps at FF
+``make checks-xcheck``     T29, R17    IDCODE ``10b7e001``, no unknown control output
+Shift mode in sign-off     T29         Setup +764.0 ps at SS, hold +9.7 ps at FF
+Capture mode in sign-off   T29         Setup +0.1 ps at SS, met at TT and FF, hold
+                                       +10.4 ps at FF
 =========================  ==========  ====================================================
 
-These results were read in the release run, one ``make signoff`` from a
-clean checkout at commit e83fa3e, on release 1.1's netlists.
+These results were read in release 1.2's run, one ``make signoff`` from a
+clean checkout at commit 4094b19, on release 1.2's netlists.

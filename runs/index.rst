@@ -850,6 +850,18 @@ router. Runs T1 to T3 ran on copies of the top with stand-in partition views
      -
      - 0
      - 4,790.8 (sign-off)
+   * - T29
+     - rob_top
+     - T28 with hold in shift repaired at the partition input pins to 15 ps
+       (f970336, 125 cells), 03:35 to 04:09; release 1.2, the release run at
+       4094b19 from 04:09, ``SIGNOFF PASS`` at 05:05 (R25)
+     - +0.1 (sign-off, SS)
+     - 0.0
+     - +10.4 (sign-off, FF, func), +9.7 (FF, shift), +5.4 (flat, FF,
+       shift)
+     -
+     - 0
+     - 4,803.5 (sign-off)
 
 Records: ``r01_entries.rst`` (ENTRIES), ``r02_cluster_place_flush.rst``
 (flush compare), ``r03_retire_loop.rst`` (the retire loop at placement),

@@ -166,5 +166,74 @@ hold checks, so its input pins were among the register data pins that the
 session had set false, and no hold check was left. The stage now keeps
 those pins, and stops when none is left. On T28's database 125 of 1,152
 partition input pins were under 15 ps in shift at FF (worst +4.8 ps); the
-repair added 125 cells and estimated the worst at 15.0 ps. Its route was
-running when this record was written.
+repair added 125 cells and estimated the worst at 15.0 ps. The stage ran in
+R24's build folder from 03:35 to 04:09 (2,024 s): its route left 0 markers,
+and the last sessions read the partition input pins at +15.1 ps in shift at
+FF (hold in shift +9.9 ps at FF and +33.1 ps at SS over every endpoint), and
+in func setup +0.1 ps at SS, hold +32.1 ps at SS and +10.4 ps at FF, the
+worst clock offset +39.2 ps. The stage kept the result.
+
+Release 1.2: T29's release run
+------------------------------
+
+The release run started at 04:09 from a clean checkout at 4094b19 in the
+same build folder (``make signoff THREADS=8 TOP_THREADS=8
+SIGNOFF_ARGS=--record``). Every stage up to ``input-hold-top`` was up to
+date; ``final-top`` ran for 218 s. The partition's sign-off read
+``SIGNOFF PASS rob_cluster: 27 passed`` again, and the top's ``SIGNOFF PASS
+rob_top: 28 passed`` at 05:05:
+
+* slack, 87 of 87 items: setup +0.1 ps at SS in func, capture and bist
+  (``slot_entry[277]_reg`` into ``u_pc_bank7.u_ram/wdata_in[41]``, an
+  estimate on the typical-only view), +169.4 ps at TT and +234.9 ps at FF;
+  hold in func +32.1 ps at SS, +18.6 ps at TT and +10.4 ps at FF
+  (``pc_raddr[5]_reg`` into ``flush_boundary[8]_reg/SI``); in shift setup
+  +764.0 ps at SS and hold +9.7 ps at FF (``scan_in[1]`` into
+  ``result_fail[0]_reg/SI``);
+* clocks: the port registers within 31.5 ps of the mean at SS, 28.2 ps at
+  TT and 26.0 ps at FF, 0 of 1,357 over 58.8 ps;
+* 0 slew pins, 0 router markers and 0 open nets of 39,897, DRC and LVS
+  pass, static drop 1.138% on VDD and 1.041% on VSS, 100.8 mW at TT on the
+  workload (estimate), gatesim 24 of 24, mutants 28 of 30, 37,180 placed
+  cells (4,803.5 um2 of cells).
+
+The scan check traced 8 chains of 1,866 to 1,868 flops with one lockup
+latch each, and the scan simulation shifted all 8 chains and captured 456
+flops as predicted. The checks step ended at 05:46 with exit 0:
+
+* flat timing passed in all eight sessions: setup +0.1 ps at SS (from
+  ``u_cluster0/head_entry[11]_reg`` into ``u_merger.target[1][39]_reg``),
+  the retire loop +29.8 ps at SS, hold +27.4 ps at SS, +7.4 ps at FF in
+  func and +5.4 ps at FF in shift (T28: -4.1 ps);
+* the floorplan check passed its 18 items, the scan chains among them
+  (8 of 1,866 to 1,868 flops);
+* the SLVT share was 3.6% at the top (1,326 of 37,180 cells) and 2.3% in
+  the partition;
+* the X check saw no unknown control output (IDCODE ``10b7e001``), and the
+  BIST read ``0000001`` with good macros and the seeded macro's bit alone
+  in each of the 24 runs with a bad cell;
+* the power check read 50.68 mW of logic on the workload window and
+  30.07 mW on the BIST window (cycles 300 to 400, inside the span from 252
+  to 448 where all five engines run), 90.68 and 70.07 mW with the macros'
+  40 mW, so the workload sets the IR case (113.35 mW with the 1.25
+  factor), an estimate.
+
+The run's summary read exit 0 for every step.
+
+The hand-off views were built in the same folder with ``make handoff
+HANDOFF_DEPS=`` from 04:16 (46 views, manifest at 4094b19). ``make picture
+PICTURE_DB=build/rob_top/input_hold/input_hold.odb`` drew ``doc/layout.png``
+from T29.
+
+What is left
+------------
+
+* The timing ECO's phases still read the SDC before the SPEF, and the
+  routing stage does not keep clock nets from detours (design review L24).
+  Both are mended by the two stages after the timing ECO on this layout; a
+  change to either stage runs the ECO's four rounds again (about four
+  hours), so they wait for the top's next layout from its routing stage.
+* The clock ECO's hold phase and the input hold stage share about thirty
+  lines (legalizing the new cells and tearing up the changed nets), and
+  ``clock_eco.tcl`` repeats the timing ECO's ``tear_up``; folding them into
+  one file changes the inputs of both stages, so it waits as well.

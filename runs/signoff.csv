@@ -17,17 +17,17 @@ rob_cluster,wire_length_um,163072
 rob_top,bench_retire_per_cycle,8
 rob_top,bench_retire_per_cycle_random,8
 rob_top,bench_wb_retire_cycles,4
-rob_top,cell_area_um2,4681.84
+rob_top,cell_area_um2,4803.51
 rob_top,core_area_um2,56225.1
 rob_top,die_area_um2,57256.2
-rob_top,excepted_endpoints,1822
+rob_top,excepted_endpoints,1860
 rob_top,exceptions,29
-rob_top,hold_slack_ns,0.010872
+rob_top,hold_slack_ns,0.009664
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,100.116
+rob_top,power_mw,100.782
 rob_top,retire_rate_g_per_s,6.80272
-rob_top,setup_slack_ns,0.000331
-rob_top,synth_cells,29067
-rob_top,timed_endpoints,29342
-rob_top,wire_length_um,722591
+rob_top,setup_slack_ns,0.000102
+rob_top,synth_cells,28928
+rob_top,timed_endpoints,29374
+rob_top,wire_length_um,743093
