@@ -148,7 +148,7 @@ Band    Over                   y (um)                   x (um)
 ======  =====================  =======================  ==========
 
 ``scripts/check_floorplan.py`` checks the bands at both levels, and passed on
-T19 and R11 in the release run.
+T29 and R17 in release 1.2's run.
 
 Power grid
 ----------
@@ -229,7 +229,7 @@ tck through the mux in shift   444.7       324.0       257.4
 =============================  ==========  ==========  ==========
 
 Every flop in the ``clk`` domain resets synchronously, so ``clk`` must run
-while ``rst_n`` is low. The netlist check on T19 starts every flop at X,
+while ``rst_n`` is low. The netlist check on T29 starts every flop at X,
 holds both resets for their minimum lengths and finds every control output
 known from the first ``clk`` cycle after ``rst_n`` rises.
 
